@@ -79,8 +79,10 @@ Clocks and resets
 
 ``clk`` (116.64 MHz) and ``axi_clk`` (58.32 MHz) must come from the same source
 with rising edges aligned at the block's pins, because every path between them
-is timed as a single core-cycle path. Both resets are synchronous to their own
-clock and must be held low for at least 4 cycles. The SDC of each mode gives the
+is timed as a single core-cycle path. The chip must keep the skew between the
+two clock ports within 0.30 ns either way: the SDC adds 0.30 ns to the setup and
+hold uncertainty between the two clocks, and the block is closed with it. Both
+resets are synchronous to their own clock; a single cycle low is enough. The SDC of each mode gives the
 port budgets the chip must meet: ingress input 3.4 ns, egress output 3.9 ns,
 bypass 4.3 ns each way and AXI 7.7 ns each way, counted from the mean clock
 arrival at the block's port registers.

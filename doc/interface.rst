@@ -15,6 +15,11 @@ same source, with rising edges aligned. Every port except the AXI4-Lite port and
 ``axi_rst_n`` is sampled and driven on the rising edge of ``clk``. A cycle is a
 ``clk`` cycle unless the text says otherwise.
 
+The rising edge of ``axi_clk`` at its port may come at most 0.30 ns before or
+after the rising edge of ``clk`` at its port. The block's timing constraints add
+these 0.30 ns to the setup and hold uncertainty of every path between the two
+clocks, so the chip must keep the skew between the two ports within this bound.
+
 A slot is 16 cycles. Slot boundaries are fixed by the core after its reset and
 are the same for every port. Outside the block they can be seen at the egress
 ports: an egress cell always starts 7 cycles after a slot boundary.
@@ -174,7 +179,11 @@ cell are ignored.
 
 The ports carry at most one cell per slot. An accepted start must be at least 16
 cycles after the previous accepted start on the same port. A start that comes
-earlier is rejected. The following cases end a cell early:
+earlier is rejected. Only an accepted start makes a table lookup, so each port
+makes at most one lookup in 16 cycles. A port whose start is stuck at 1 thus
+delays no other port's lookup and no table access from the AXI4-Lite port, and
+the cells of the other ports keep their own table entries. The following cases
+end a cell early:
 
 * ``ingress_valid[n]`` is 0 before the 15th word: the cell is truncated.
 * A start comes before the 15th word: the cell is truncated, and the new start
@@ -182,7 +191,9 @@ earlier is rejected. The following cases end a cell early:
 
 A rejected start and all the words that follow it up to the next accepted start
 are discarded. A rejected start adds 1 to ``DROP_TRUNCATED``. A truncated cell
-is counted as the table under Drops says. A start 15 cycles after the previous
+is counted as the table under Drops says, and no word of it leaves the switch,
+wherever its cell is waiting when the truncation is seen: behind other cells of
+its class, among the cells being scheduled, or already given its output slots. A start 15 cycles after the previous
 one, which follows a complete cell, is rejected as well.
 
 Delineation
@@ -321,8 +332,13 @@ the ``CELLS_OUT`` counter of its port.
 Bypass
 ------
 
-``bypass_out`` equals ``bypass_in`` delayed by two cycles. Both register stages
-are 0 while the core is in reset.
+``bypass_out`` equals ``bypass_in`` delayed by two cycles while ``scan_en`` is
+0. Both register stages are 0 while the core is in reset.
+
+While ``scan_en`` is 1, both stages hold their values, so ``bypass_out`` stays
+constant through scan shift, a core reset included. The two stages are not in
+any scan chain. Once ``scan_en`` returns to 0, ``bypass_out`` follows
+``bypass_in`` again two cycles later.
 
 Registers
 ---------
@@ -470,10 +486,11 @@ Meeting cases
 Resets
 ------
 
-Both resets are synchronous and active low, and must be held for at least 4
-cycles of their own clock. Each unit samples its reset through a short register
-pipeline, so the logic enters reset within 4 cycles of the reset input being
-sampled low and leaves it within 4 cycles of it being sampled high.
+Both resets are synchronous and active low. A reset that is low for a single
+cycle of its own clock has its full effect, as described below; so does a longer
+one. Each unit samples its reset through a short register pipeline, so the logic
+enters reset within 4 cycles of the reset input being sampled low and leaves it
+within 4 cycles of it being sampled high.
 
 Core reset (``rst_n``) alone:
 
@@ -486,7 +503,8 @@ Core reset (``rst_n``) alone:
   offered then are neither counted nor delivered.
 * The AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
   at 0 during a core reset. A transfer already accepted when the core reset
-  asserts is answered with SLVERR.
+  asserts is answered with SLVERR, also when ``rst_n`` is low for a single
+  ``clk`` cycle that falls between two ``axi_clk`` edges.
 
 AXI reset (``axi_rst_n``) alone:
 
@@ -503,4 +521,6 @@ Scan
 
 ``scan_en`` is 0 in functional mode. In the RTL, ``scan_out`` is 0 and
 ``scan_in`` is unused. The layout adds eight scan chains from ``scan_in[k]`` to
-``scan_out[k]``, shifted at 20 MHz with ``scan_en`` at 1.
+``scan_out[k]``, shifted at 20 MHz with ``scan_en`` at 1. Every register is in
+a chain except the two bypass stages, which hold while ``scan_en`` is 1 (see
+Bypass).
