@@ -249,6 +249,7 @@ module merestone_xbar import merestone_pkg::*; (
   bypass_pipe u_bypass (
     .clk(clk),
     .reset_n(bypass_reset_n),
+    .scan_en(scan_en),
     .bypass_in(bypass_in),
     .bypass_out(bypass_out)
   );
