@@ -179,8 +179,15 @@ module csr import merestone_pkg::*; (
     end
   end
 
-  // the reset pipeline output itself tells the axi side, one cycle ahead of the state here
-  assign core_ready = reset_n;
+  // the reset pipeline output tells the axi side, one cycle ahead of the state here. It is
+  // held low one cycle longer, so that a one-cycle reset still meets an axi_clk edge
+  logic reset_n_last;
+
+  always_ff @(posedge clk) begin
+    reset_n_last <= reset_n;
+  end
+
+  assign core_ready = reset_n & reset_n_last;
 
   // configuration
   always_ff @(posedge clk) begin
