@@ -7,6 +7,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# skew between the clock ports
+# the chip may deliver axi_clk up to 0.30 ns before or after clk, which the trees inside the block
+# cannot see, so paths between the two clocks carry it on top of the uncertainty above
+set_clock_uncertainty -from clk -to axi_clk -setup 0.56
+set_clock_uncertainty -from clk -to axi_clk -hold 0.35
+set_clock_uncertainty -from axi_clk -to clk -setup 0.56
+set_clock_uncertainty -from axi_clk -to clk -hold 0.35
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
