@@ -10,13 +10,14 @@ read_constraints
 set block [ord::get_db_block]
 
 # starting utilization
-# flops are counted at the size of their scan twins, which replace them right after the floorplan
+# flops are counted at the size of their scan twins, which replace them right after the floorplan,
+# all but the bypass stages
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set twin [scan_twin $master]
-    if {$twin ne ""} {
+    if {$twin ne "" && ![held_in_scan $inst]} {
         set master $twin
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]

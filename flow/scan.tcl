@@ -47,15 +47,25 @@ proc fed_by {net source} {
     return 0
 }
 
+# the bypass stages hold through shift by their own enable and stay out of the chains
+proc held_in_scan {inst} {
+    return [string match u_bypass.* [$inst getName]]
+}
+
 # scan swap
 # each flop becomes its scan twin with every pin on the same net; SCE goes to scan_en now, SCD at stitching
 proc swap_scan_flops {} {
     set block [ord::get_db_block]
     set scan_enable [port_net scan_en]
     set swapped 0
+    set held 0
     foreach inst [$block getInsts] {
         set twin [scan_twin [$inst getMaster]]
         if {$twin eq ""} {
+            continue
+        }
+        if {[held_in_scan $inst]} {
+            incr held
             continue
         }
         set name [$inst getName]
@@ -112,11 +122,11 @@ proc swap_scan_flops {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock] && [$master isSequential] && [$inst findITerm SCD] eq "NULL"
-            && [$master getName] ne "sg13g2_slgcp_1"} {
+            && [$master getName] ne "sg13g2_slgcp_1" && ![held_in_scan $inst]} {
             lappend left "[$inst getName] ([$master getName])"
         }
     }
-    puts "scan: $swapped flops swapped, $rewired clock gates moved to scan_en"
+    puts "scan: $swapped flops swapped, $held bypass flops left out, $rewired clock gates moved to scan_en"
     if {[llength $left]} {
         error "registers without a scan twin: [join [lrange $left 0 9] {, }]"
     }

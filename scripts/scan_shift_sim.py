@@ -9,6 +9,10 @@ from simcheck_common import (apply_case, delayed_netlist, fail, model_files, req
                              run_simulator)
 
 PERIOD = 50
+BYPASS_WORD = 0x5A3C96E1
+BYPASS_LOAD_CYCLES = 6
+RESET_FIRST = 100
+RESET_CYCLES = 8
 CHAIN_COLUMNS = ["chain", "position", "instance", "kind", "clock"]
 
 
@@ -54,20 +58,26 @@ def patterns(chain_count, cycles):
 
 
 def write_testbench(folder, chain_count, cycles):
+    # the bypass stages load a known word with scan_en at 0, and must keep it through the whole
+    # shift while bypass_in changes every cycle and rst_n is low for a stretch
     text = f"""`timescale 1ns/1ps
 module tb;
   reg clk = 0, axi_clk = 0;
+  reg rst_n = 1;
+  reg scan_en = 0;
+  reg [127:0] bypass_in = {{4{{32'h{BYPASS_WORD:08x}}}}};
+  wire [127:0] bypass_out;
   reg [{chain_count - 1}:0] scan_in = 0;
   wire [{chain_count - 1}:0] scan_out;
   reg [{chain_count - 1}:0] pattern [0:{cycles - 1}];
-  integer cycle, out;
+  integer cycle, out, bypass;
 
   merestone_xbar dut (
-    .clk(clk), .axi_clk(axi_clk), .rst_n(1'b1), .axi_rst_n(1'b1),
-    .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .clk(clk), .axi_clk(axi_clk), .rst_n(rst_n), .axi_rst_n(1'b1),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
     .ingress_valid(8'b0), .ingress_start(8'b0), .ingress_data(256'b0),
     .egress_valid(), .egress_start(), .egress_data(),
-    .bypass_in(128'b0), .bypass_out(),
+    .bypass_in(bypass_in), .bypass_out(bypass_out),
     .s_axi_awvalid(1'b0), .s_axi_awready(), .s_axi_awaddr(12'b0),
     .s_axi_wvalid(1'b0), .s_axi_wready(), .s_axi_wdata(32'b0), .s_axi_wstrb(4'b0),
     .s_axi_bvalid(), .s_axi_bready(1'b0), .s_axi_bresp(),
@@ -77,13 +87,27 @@ module tb;
   initial begin
     $readmemb("pattern.txt", pattern);
     out = $fopen("scan_out.txt", "w");
+    bypass = $fopen("bypass_out.txt", "w");
+
+    // load the bypass stages
+    for (cycle = 0; cycle < {BYPASS_LOAD_CYCLES}; cycle = cycle + 1) begin
+      #25 clk = 1; axi_clk = 1;
+      #25 clk = 0; axi_clk = 0;
+    end
+
+    // shift
+    scan_en = 1;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       scan_in = pattern[cycle];
+      bypass_in = {{$random, $random, $random, $random}};
+      rst_n = !(cycle >= {RESET_FIRST} && cycle < {RESET_FIRST + RESET_CYCLES});
       #10 $fwrite(out, "%b\\n", scan_out);
+      $fwrite(bypass, "%h\\n", bypass_out);
       #15 clk = 1; axi_clk = 1;
       #25 clk = 0; axi_clk = 0;
     end
     $fclose(out);
+    $fclose(bypass);
     $display("shift done after %0d cycles", cycle);
     $finish;
   end
@@ -174,6 +198,21 @@ def main():
         fail(f"{output}: expected {cycles} rows of {chain_count} bits")
 
     failed = bool(problems)
+
+    # bypass hold
+    bypass_path = os.path.join(folder, "bypass_out.txt")
+    require_file(bypass_path, "bypass output dump")
+    held = f"{BYPASS_WORD:08x}" * 4
+    bypass_rows = open(bypass_path).read().split()
+    if len(bypass_rows) != cycles:
+        fail(f"{bypass_path}: expected {cycles} rows")
+    changed = [cycle for cycle, row in enumerate(bypass_rows) if row.lower() != held]
+    if changed:
+        failed = True
+        print(f"bypass_out: left {held} in {len(changed)} of {cycles} shift cycles, "
+              f"first at cycle {changed[0]} ({bypass_rows[changed[0]]})")
+    else:
+        print(f"bypass_out: held {held} through {cycles} shift cycles")
     for chain in range(chain_count):
         received = [row[chain_count - 1 - chain] for row in rows]
         lockup = sum(1 for cell in chains[chain] if cell[2] == "lockup")
@@ -188,7 +227,7 @@ def main():
         print(f"chain list: {problem}")
     if failed:
         fail("scan shift")
-    print("PASS: every chain shifts its pattern out after its length")
+    print("PASS: every chain shifts its pattern out after its length, and bypass_out holds")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@ import subprocess
 import sys
 import time
 
-SEQUENTIAL_CELLS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_dllrq_1")
+SEQUENTIAL_CELLS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dllrq_1")
 SRAM_MODELS = (
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
@@ -58,6 +58,7 @@ def delayed_netlist(netlist, folder):
     wrappers = ["`timescale 1ns/1ps"]
     ports = {
         "sg13g2_sdfrbpq": ("CLK", "D", "RESET_B", "SCD", "SCE"),
+        "sg13g2_dfrbpq": ("CLK", "D", "RESET_B"),
         "sg13g2_dllrq": ("D", "GATE_N", "RESET_B"),
     }
     for cell in SEQUENTIAL_CELLS:
