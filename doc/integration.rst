@@ -91,8 +91,9 @@ Scan
 ----
 
 In scan shift mode ``scan_en`` is 1 and both clock ports run at 20 MHz. The
-eight chains run from ``scan_in[k]`` to ``scan_out[k]``, 2,156 or 2,157 flops
-each. Chain 7 passes from the ``axi_clk`` registers to the ``clk`` registers
+eight chains run from ``scan_in[k]`` to ``scan_out[k]``, 2,124 or 2,125 flops
+each, 16,999 in all. The 256 bypass flops are in no chain and hold their values
+while ``scan_en`` is 1, so the downlink framers see a constant bus during test. Chain 7 passes from the ``axi_clk`` registers to the ``clk`` registers
 behind one lockup latch. The scan script writes their order to
 build/flow/3_place.chains.
 
