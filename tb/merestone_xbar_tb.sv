@@ -168,6 +168,11 @@ module merestone_xbar_tb;
     return k >= axi_reset_low + 11 && k <= axi_reset_high;
   endfunction
 
+  // an AXI reset of any length has dropped every response by 12 cycles after it was driven low
+  function automatic bit axi_reset_near(int k);
+    return k >= axi_reset_low && k <= axi_reset_low + 12;
+  endfunction
+
   // cell records
   int cell_count = 0;
   int cell_port [MAX_CELLS];
@@ -877,12 +882,28 @@ module merestone_xbar_tb;
   logic [31:0] last_rdata = '0;
   logic [1:0] last_rresp = '0;
 
+  bit axi_drop_due = 1'b0;
+
+  // longest answers away from resets and the sweep, in cycles from the handshake
+  int answer_worst_register = 0;
+  int answer_worst_table = 0;
+
+  function automatic void note_answer_time(int k);
+    if (axi_busy_cycle <= reset_high + 262 || axi_busy_cycle <= axi_reset_high + 12) return;
+    if (axi_busy_address >= 12'h800) begin
+      if (k - axi_busy_cycle > answer_worst_table) answer_worst_table = k - axi_busy_cycle;
+    end else if (k - axi_busy_cycle > answer_worst_register) begin
+      answer_worst_register = k - axi_busy_cycle;
+    end
+  endfunction
+
   function automatic int answer_deadline();
     int deadline;
     deadline = axi_busy_cycle + ((axi_busy_address >= 12'h800) ? 24 : 16);
     if (axi_busy_address >= 12'h800 && axi_busy_cycle < reset_high + 262)
       if (deadline < reset_high + 262 + 24) deadline = reset_high + 262 + 24;
     if (axi_busy_hit) deadline = (reset_high == NEVER) ? NEVER : reset_high + 64;
+    if (reset_low >= axi_busy_cycle && deadline < reset_low + 21) deadline = reset_low + 21;
     return deadline;
   endfunction
 
@@ -892,6 +913,10 @@ module merestone_xbar_tb;
     k = sampled_cycle;
     if (k >= 12) begin
       if (axi_in_reset(k)) axi_busy = 0;
+      if (axi_drop_due && k >= axi_reset_low + 12) begin
+        if (axi_busy != 0 && axi_busy_cycle <= axi_reset_low) axi_busy = 0;
+        axi_drop_due = 1'b0;
+      end
       // an answer launched while the reset is still entering may be either
       if (axi_busy != 0 && !axi_busy_answered && k >= reset_low + 8 && k <= reset_high) axi_busy_hit = 1'b1;
       busy_before = axi_busy;
@@ -903,6 +928,7 @@ module merestone_xbar_tb;
         end else begin
           if (!axi_busy_answered) begin
             axi_busy_answered = 1'b1;
+            note_answer_time(k);
             if (axi_busy_hit && sampled_bresp !== SLVERR)
               fail($sformatf("write to %03h accepted before the core reset answered %b, expected SLVERR", axi_busy_address, sampled_bresp));
           end
@@ -911,7 +937,7 @@ module merestone_xbar_tb;
         if (last_bvalid && !last_bready && sampled_bresp !== last_bresp) fail("BRESP changed before BREADY");
       end else if (sampled_bvalid !== 1'b0) begin
         fail("BVALID is unknown");
-      end else if (last_bvalid && !last_bready && !axi_in_reset(k)) begin
+      end else if (last_bvalid && !last_bready && !axi_in_reset(k) && !axi_reset_near(k)) begin
         fail("BVALID fell before BREADY");
       end
 
@@ -922,6 +948,7 @@ module merestone_xbar_tb;
         end else begin
           if (!axi_busy_answered) begin
             axi_busy_answered = 1'b1;
+            note_answer_time(k);
             if (axi_busy_hit && (sampled_rresp !== SLVERR || sampled_rdata !== 32'h0))
               fail($sformatf("read of %03h accepted before the core reset answered %b with %08h, expected SLVERR and 0",
                              axi_busy_address, sampled_rresp, sampled_rdata));
@@ -932,7 +959,7 @@ module merestone_xbar_tb;
           fail("RDATA or RRESP changed before RREADY");
       end else if (sampled_rvalid !== 1'b0) begin
         fail("RVALID is unknown");
-      end else if (last_rvalid && !last_rready && !axi_in_reset(k)) begin
+      end else if (last_rvalid && !last_rready && !axi_in_reset(k) && !axi_reset_near(k)) begin
         fail("RVALID fell before RREADY");
       end
 
@@ -1213,8 +1240,11 @@ module merestone_xbar_tb;
       waited++;
     end
     if (taken && !answered && !axi_abort) fail($sformatf("write to %03h never answered", address));
-    if (!axi_abort) #(drive_ns);
-    s_axi_bready = 1'b1;
+    // an AXI reset leaves a held BREADY low, so that a response it should drop is not taken
+    if (!axi_abort) begin
+      #(drive_ns);
+      s_axi_bready = 1'b1;
+    end
     axi_point = $realtime;
   endtask
 
@@ -1270,8 +1300,10 @@ module merestone_xbar_tb;
       waited++;
     end
     if (taken && !answered && !axi_abort) fail($sformatf("read of %03h never answered", address));
-    if (!axi_abort) #(drive_ns);
-    s_axi_rready = 1'b1;
+    if (!axi_abort) begin
+      #(drive_ns);
+      s_axi_rready = 1'b1;
+    end
     axi_point = $realtime;
   endtask
 
@@ -1530,13 +1562,16 @@ module merestone_xbar_tb;
     axi_rst_n = 1'b0;
     axi_reset_low = cycle_now;
     axi_reset_high = NEVER;
+    axi_drop_due = 1'b1;
   endtask
 
+  // valid may rise only after the first axi_clk edge that samples axi_rst_n high
   task automatic axi_reset_release();
     axi_edge_point();
     axi_rst_n = 1'b1;
     axi_reset_high = cycle_now;
     axi_abort = 1'b0;
+    axi_point = -1.0;
   endtask
 
   task automatic power_on();
@@ -1561,6 +1596,7 @@ module merestone_xbar_tb;
     axi_rst_n = 1'b1;
     reset_high = cycle_now;
     axi_reset_high = cycle_now;
+    axi_point = -1.0;
   endtask
 
   task automatic wait_sweep();
