@@ -825,11 +825,22 @@ module merestone_xbar_tb;
     end
   endfunction
 
-  // bypass
+  // bypass, with both stages held from the cycle after scan_en rises to the cycle it falls
+  int scan_from = NEVER;
+  int scan_to = NEVER;
+  logic [127:0] scan_held_out = '0;
+  logic [127:0] scan_held_west = '0;
+
   function automatic void check_bypass(int k);
     logic [127:0] expected;
     expected = bypass_history[(k + 2) % 4];
-    if (core_in_reset(k)) begin
+    if (k > scan_from && k <= scan_to) begin
+      if (bypass_out !== scan_held_out)
+        fail($sformatf("bypass_out %032h moved while scan_en is 1, held value %032h", bypass_out, scan_held_out));
+    end else if (k == scan_to + 1) begin
+      if (bypass_out !== scan_held_west)
+        fail($sformatf("bypass_out %032h after scan_en fell, expected the held first stage %032h", bypass_out, scan_held_west));
+    end else if (core_in_reset(k)) begin
       if (bypass_out !== 128'h0) fail("bypass_out is not 0 during the core reset");
     end else if ((k >= reset_low && k < reset_low + 6) || (k > reset_high && k <= reset_high + 7)) begin
       if (bypass_out !== expected && bypass_out !== 128'h0) fail("bypass_out is neither bypass_in two cycles earlier nor 0 near a reset");
@@ -840,6 +851,7 @@ module merestone_xbar_tb;
 
   // samples just before each rising edge
   bit judge_core = 1'b0;
+  bit blackout = 1'b0;
   logic sampled_awready = 1'b0;
   logic sampled_wready = 1'b0;
   logic sampled_bvalid = 1'b0;
@@ -862,7 +874,7 @@ module merestone_xbar_tb;
     sampled_cycle = cycle_now;
     if (cycle_now >= 8) judge_core = 1'b1;
     if (judge_core) begin
-      check_egress(cycle_now);
+      if (!blackout) check_egress(cycle_now);
       check_bypass(cycle_now);
     end
     for (int p = 0; p < 8; p++) model_port(p, cycle_now);
@@ -911,7 +923,7 @@ module merestone_xbar_tb;
     int k;
     int busy_before;
     k = sampled_cycle;
-    if (k >= 12) begin
+    if (k >= 12 && !blackout) begin
       if (axi_in_reset(k)) axi_busy = 0;
       if (axi_drop_due && k >= axi_reset_low + 12) begin
         if (axi_busy != 0 && axi_busy_cycle <= axi_reset_low) axi_busy = 0;
@@ -2421,6 +2433,67 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
+  // bypass held through scan shift, a core reset included
+  task automatic scan_window(int length, int reset_at);
+    scan_held_out = bypass_history[(cycle_now + 2) % 4];
+    scan_held_west = bypass_history[(cycle_now + 3) % 4];
+    scan_en = 1'b1;
+    scan_from = cycle_now;
+    scan_to = NEVER;
+    for (int i = 0; i < length; i++) begin
+      if (reset_at >= 0 && i == reset_at) core_reset_assert();
+      if (reset_at >= 0 && i == reset_at + 1) core_reset_release();
+      wait_cycles(1);
+    end
+    scan_en = 1'b0;
+    scan_to = cycle_now;
+    wait_cycles(24);
+  endtask
+
+  task automatic run_scan_hold();
+    int first;
+
+    wait_sweep();
+    for (int p = 0; p < 8; p++) table_write(p, 3, make_entry(1'b1, 1'b0, 8'(1 << ((p + 3) % 8)), 6'($urandom)));
+    first = acquire(8'hFF, 3, cycle_now + 8);
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 6; s++) void'(send_exact(p, first + 16 * s + p, 3));
+    drain(800);
+    check_counters(1'b0);
+
+    // on a netlist scan_en shifts every other register, so nothing but bypass_out is judged
+    // from the first window until a full core and AXI reset
+    blackout = 1'b1;
+    scan_window(40, -1);
+    scan_window(64, 20);
+    scan_window(12, 0);
+
+    core_reset_assert();
+    axi_reset_assert();
+    repeat (4) axi_edge_point();
+    axi_reset_release();
+    while (axi_clk !== 1'b1) wait_cycles(1);
+    core_reset_release();
+    wait_cycles(12);
+    for (int o = 0; o < 8; o++) egress_word[o] = -1;
+    axi_busy = 0;
+    axi_drop_due = 1'b0;
+    blackout = 1'b0;
+
+    // everything works again after the resets
+    reg_check(ADDRESS_QUEUE_LIMIT);
+    reg_check(ADDRESS_DELINEATION);
+    reg_check(table_address(4, 3));
+    wait_sweep();
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++) table_write(p, 3, make_entry(1'b1, 1'b1, 8'(1 << ((p + 5) % 8)), 6'($urandom)));
+    first = acquire(8'hFF, 3, cycle_now + 8);
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 6; s++) void'(send_exact(p, first + 16 * s + p, 3));
+    drain(800);
+    check_counters(1'b0);
+  endtask
+
   function automatic void report_summary();
     int fates [12];
     int copies;
@@ -2455,6 +2528,7 @@ module merestone_xbar_tb;
       "axi_reset": run_axi_reset();
       "table_group": run_table_group();
       "far_slot": run_far_slot();
+      "scan_hold": run_scan_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
