@@ -2494,6 +2494,192 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
+  // single-cycle resets: core reset with an access waiting, in both phases of axi_clk, then AXI resets
+  task automatic short_reset_traffic(int slots);
+    int first;
+    random_table(8'hFF, 0, 4, 3);
+    first = acquire(8'hFF, 0, cycle_now + 8);
+    void'(random_traffic(8'hFF, first, slots, 60, 0, 4, 0));
+  endtask
+
+  task automatic core_pulse_trial(int kind, bit between);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    int handshake;
+    int deadline;
+    logic [11:0] address;
+    string what;
+
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_1C1C);
+    reg_write(counter_address(2, CELLS_IN), 32'h0);
+    wait_cycles($urandom_range(120, 60));
+    case (kind)
+      0: address = ADDRESS_QUEUE_LIMIT;
+      1: address = counter_address(2, CELLS_IN);
+      default: address = table_address(1, 2);
+    endcase
+    what = $sformatf("read of %03h with a one-cycle core reset", address);
+    if (kind == 1) what = $sformatf("write of %03h with a one-cycle core reset", address);
+    if (between) what = {what, " between axi_clk edges"};
+    else what = {what, " on an axi_clk edge"};
+
+    // the clk edge that samples rst_n low is an axi_clk rising edge when axi_clk is low now
+    axi_accepted = 1'b0;
+    fork
+      begin
+        if (kind == 1) axi_write(address, $urandom, 4'hF, 0, 0, response, answered);
+        else axi_read(address, 0, data, response, answered);
+      end
+      begin
+        while (!axi_accepted) wait_cycles(1);
+        handshake = axi_handshake;
+        wait_cycles(1);
+        while ((axi_clk === 1'b1) != between) wait_cycles(1);
+        core_reset_assert();
+        wait_cycles(1);
+        core_reset_release();
+        cancel_plan(cycle_now + 1);
+      end
+    join
+
+    // the logic enters reset within 4 cycles, then the access gets the bound of a register access
+    deadline = handshake + ((address >= 12'h800) ? 24 : 16);
+    if (deadline < reset_low + 5 + 16) deadline = reset_low + 5 + 16;
+    if (!answered)
+      fail($sformatf("%s never answered", what));
+    else if (axi_answer > deadline)
+      fail($sformatf("%s answered in cycle %0d, past the bound of cycle %0d", what, axi_answer, deadline));
+    else if (axi_answer >= reset_low + 7 && (response !== SLVERR || (kind != 1 && data !== 32'h0)))
+      fail($sformatf("%s answered %b with %08h in cycle %0d, expected SLVERR and 0", what, response, data, axi_answer));
+    else if (verbose)
+      $display("cycle %0d: %s answered %b in cycle %0d (handshake %0d, reset %0d)", cycle_now, what, response, axi_answer,
+               handshake, reset_low);
+
+    // an access right after, then the sweep
+    reg_check(ADDRESS_QUEUE_LIMIT);
+    reg_check(table_address(1, 2));
+    reg_check(ADDRESS_DELINEATION);
+    wait_sweep();
+    check_counters(1'b0);
+  endtask
+
+  // a read offered while rst_n is low for one cycle is refused or failed until the logic is out of reset
+  task automatic core_pulse_offer(bit between);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    wait_cycles(30);
+    while ((axi_clk === 1'b1) != between) wait_cycles(1);
+    core_reset_assert();
+    fork
+      axi_read(ADDRESS_QUEUE_LIMIT, 0, data, response, answered);
+      begin
+        wait_cycles(1);
+        core_reset_release();
+      end
+    join
+    if (!answered || !((response === SLVERR && data === 32'h0) || (response === OKAY && data === QUEUE_LIMIT_RESET)))
+      fail($sformatf("read offered at a one-cycle core reset answered %b with %08h", response, data));
+    cancel_plan(cycle_now + 1);
+    wait_sweep();
+  endtask
+
+  task automatic settle_table(int port, int vcn, logic [31:0] data);
+    table_now[table_index(port, vcn)] = data[15:0];
+    table_before[table_index(port, vcn)] = data[15:0];
+    table_answer[table_index(port, vcn)] = cycle_now;
+  endtask
+
+  task automatic run_short_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    logic [15:0] entry;
+
+    wait_sweep();
+    reg_write(ADDRESS_DELINEATION, 32'h0000_0305);
+    short_reset_traffic(40);
+
+    // core reset in both phases, with a register read, a counter write and a table read waiting
+    for (int trial = 0; trial < 6; trial++) begin
+      core_pulse_trial(trial % 3, trial >= 3);
+      short_reset_traffic(30);
+    end
+    core_pulse_offer(1'b0);
+    core_pulse_offer(1'b1);
+    short_reset_traffic(120);
+    wait_cycles(200);
+
+    // a held read response is dropped by a one-cycle AXI reset and never comes back
+    fork
+      axi_read(counter_address(5, CELLS_IN), 400, data, response, answered);
+      begin
+        wait_cycles(1);
+        while (!(axi_busy == 2 && axi_busy_answered)) wait_cycles(1);
+        wait_cycles(6);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    wait_until(axi_reset_low + 16);
+    s_axi_rready = 1'b1;
+    reg_check(counter_address(5, CELLS_IN));
+
+    // the same for a held write response
+    fork
+      axi_write(counter_address(6, DROP_HEC), 32'h0, 4'hF, 0, 400, response, answered);
+      begin
+        wait_cycles(1);
+        while (!(axi_busy == 1 && axi_busy_answered)) wait_cycles(1);
+        wait_cycles(4);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    wait_until(axi_reset_low + 16);
+    s_axi_bready = 1'b1;
+
+    // writes accepted just before a one-cycle AXI reset may or may not take effect
+    axi_accepted = 1'b0;
+    fork
+      axi_write(ADDRESS_QUEUE_LIMIT, 32'h0000_1919, 4'hF, 0, 0, response, answered);
+      begin
+        while (!axi_accepted) wait_cycles(1);
+        wait_cycles(1);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    reg_read(ADDRESS_QUEUE_LIMIT, data);
+    limit_now = data;
+    limit_before = data;
+    limit_settled = 1'b1;
+
+    entry = table_now[table_index(3, 1)];
+    entry[13:0] = {8'($urandom_range(255, 1)), 6'($urandom)};
+    axi_accepted = 1'b0;
+    fork
+      axi_write(table_address(3, 1), {16'h0, entry}, 4'hF, 0, 0, response, answered);
+      begin
+        while (!axi_accepted) wait_cycles(1);
+        wait_cycles(3);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    reg_read(table_address(3, 1), data);
+    settle_table(3, 1, data);
+
+    // idle, then an access in the first cycle after it
+    axi_reset_assert();
+    axi_reset_release();
+    reg_check(counter_address(7, CELLS_OUT));
+    drain(2000);
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++) reg_check(table_address(p, 2));
+  endtask
+
   function automatic void report_summary();
     int fates [12];
     int copies;
@@ -2529,6 +2715,7 @@ module merestone_xbar_tb;
       "table_group": run_table_group();
       "far_slot": run_far_slot();
       "scan_hold": run_scan_hold();
+      "short_reset": run_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
