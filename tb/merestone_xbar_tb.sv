@@ -2680,6 +2680,100 @@ module merestone_xbar_tb;
     for (int p = 0; p < 8; p++) reg_check(table_address(p, 2));
   endtask
 
+  // a deframer stuck with valid and start at 1 and zero data: one accepted start every 16 cycles,
+  // each truncated by the next start, and 15 rejected starts between them
+  function automatic int stuck_start(int port, int first, int slots);
+    int id;
+    for (int s = 0; s < slots; s++) begin
+      id = new_cell(port, 0, 1'b0);
+      cell_header[id] = 32'h0;
+      put_cell(id, first + 16 * s, 1);
+      for (int j = 1; j < 16; j++) put_word(port, first + 16 * s + j, 1'b1, 1'b1, 32'h0);
+    end
+    return first + 16 * slots;
+  endfunction
+
+  // a table write that keeps validity and class, so cells in flight may use either entry
+  task automatic table_rewrite(int port, int vcn);
+    logic [15:0] entry;
+    entry = table_now[table_index(port, vcn)];
+    table_write(port, vcn, make_entry(entry[15], entry[14], random_bitmap((port == 0) ? 8 : 1), 6'($urandom)));
+  endtask
+
+  task automatic stuck_axi_step();
+    int port;
+    case ($urandom_range(5, 0))
+      0, 1: reg_check(table_address($urandom_range(7, 0), $urandom_range(63, 0)));
+      2: table_write($urandom_range(7, 0), $urandom_range(63, 8), 16'($urandom));
+      3: begin
+        port = $urandom_range(7, 0);
+        table_rewrite(port, (port == 0) ? 0 : $urandom_range(3, 0));
+      end
+      4: reg_check(counter_address(0, $urandom_range(COUNTERS - 1, 0)));
+      default: reg_check(ADDRESS_STATUS);
+    endcase
+  endtask
+
+  task automatic run_stuck_start();
+    int first;
+    int stuck_next;
+    int traffic_next;
+    int cleared_at;
+    bit saturated;
+
+    wait_sweep();
+    table_write(0, 0, make_entry(1'b1, 1'b0, 8'hFF, 6'h3F));
+    for (int p = 1; p < 8; p++)
+      for (int v = 0; v < 4; v++)
+        table_write(p, v, make_entry(1'b1, 1'(v == 3), (v == 0) ? 8'(1 << p) : random_bitmap(1), 6'(8 * p + v)));
+
+    // port 0 sticks while the others acquire delineation
+    stuck_next = stuck_start(0, cycle_now + 8, 64);
+    first = acquire(8'hFE, 0, cycle_now + 8);
+    traffic_next = random_traffic(8'hFE, first, 56, 40, 0, 4, 0);
+
+    // table accesses and counter reads run throughout; DROP_TRUNCATED is cleared once and then
+    // left to saturate at one count per cycle
+    cleared_at = NEVER;
+    saturated = 1'b0;
+    while (!saturated || cycle_now < stuck_next + 64) begin
+      if (!saturated && stuck_next - cycle_now < 1200) begin
+        stuck_next = stuck_start(0, stuck_next, 64);
+        traffic_next = random_traffic(8'hFE, traffic_next, 62, (stuck_next < 16000) ? 40 : 15, 0, 4, 0);
+      end
+      stuck_axi_step();
+      if (cleared_at == NEVER && cycle_now > 3000) begin
+        reg_write(counter_address(0, DROP_TRUNCATED), $urandom);
+        reg_write(counter_address(0, DROP_UNSYNC), $urandom);
+        cleared_at = cycle_now;
+        reg_check(counter_address(0, DROP_TRUNCATED));
+        reg_check(counter_address(0, DROP_UNSYNC));
+      end
+      if (cleared_at != NEVER && count_low[0][DROP_TRUNCATED] == 65535) saturated = 1'b1;
+    end
+    $display("stuck start: DROP_TRUNCATED of port 0 saturated by cycle %0d, longest register answer %0d cycles, longest table answer %0d cycles",
+             cycle_now, answer_worst_register, answer_worst_table);
+    if (answer_worst_table == 0) fail("no table access was timed while port 0 was stuck");
+    drain(2000);
+    check_counters(1'b0);
+
+    // the counter counts again from 0 after a clear, and port 0 carries cells again
+    reg_write(counter_address(0, DROP_TRUNCATED), 32'h0);
+    reg_check(counter_address(0, DROP_TRUNCATED));
+    first = stuck_start(0, cycle_now + 8, 50);
+    for (int s = 0; s < 8; s++) void'(send_exact(0, first + 16 + 16 * s, 0));
+    drain(1000);
+    check_counters(1'b0);
+    if (count_low[0][DROP_TRUNCATED] != 800 || count_low[0][CELLS_IN] != 8)
+      fail($sformatf("port 0 after the clear: model counts %0d truncated and %0d in, expected 800 and 8",
+                     count_low[0][DROP_TRUNCATED], count_low[0][CELLS_IN]));
+    for (int id = 1; id <= cell_count; id++)
+      if (cell_fate[id] == F_FULL) begin
+        fail($sformatf("cell %0d of port %0d was dropped for a full queue at a load that never fills one", id, cell_port[id]));
+        break;
+      end
+  endtask
+
   function automatic void report_summary();
     int fates [12];
     int copies;
@@ -2714,6 +2808,10 @@ module merestone_xbar_tb;
       "axi_reset": run_axi_reset();
       "table_group": run_table_group();
       "far_slot": run_far_slot();
+      "stuck_start": begin
+        watchdog_cycles = 100000;
+        run_stuck_start();
+      end
       "scan_hold": run_scan_hold();
       "short_reset": run_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
