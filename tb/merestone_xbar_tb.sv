@@ -2774,6 +2774,76 @@ module merestone_xbar_tb;
       end
   endtask
 
+  // cells cut short behind a backlog of their class, and alone
+  function automatic void cut_cell(int port, int start, int vcn, bit early_start, int words);
+    void'(send_short(port, start, vcn, words));
+    if (early_start) void'(send_short(port, start + words, vcn, 16 - words));
+  endfunction
+
+  task automatic run_backlog_cut();
+    int first;
+    int hot;
+    int offset;
+    int free_output;
+    int taken [8];
+    int full;
+
+    wait_sweep();
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_100E);
+    for (int p = 0; p < 8; p++) begin
+      hot = (p < 4) ? 0 : 4;
+      free_output = hot + 1 + (p % 4) % 3;
+      table_write(p, 1, make_entry(1'b1, 1'b0, 8'(1 << hot), 6'($urandom)));
+      table_write(p, 2, make_entry(1'b1, 1'b0, 8'(1 << hot), 6'($urandom)));
+      table_write(p, 3, make_entry(1'b1, 1'b0, 8'(1 << hot) | 8'(1 << (hot + 2)), 6'($urandom)));
+      table_write(p, 4, make_entry(1'b1, 1'b1, 8'(1 << free_output), 6'($urandom)));
+      table_write(p, 5, make_entry(1'b1, 1'b0, 8'(1 << free_output), 6'($urandom)));
+    end
+    first = acquire(8'hFF, 1, cycle_now + 8);
+
+    // each round: four inputs send class 0 cells to one output at one cell per slot, so each
+    // input holds a full window with cells behind it when cells 5, 7, 9 and 11 are cut at
+    // word 7 to 14; then, with the queues empty, lone cells are cut the same way
+    for (int round = 0; round < 14; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        offset = (5 * p + 3 * round) % 16;
+        for (int s = 0; s < 12; s++) begin
+          if (s == 4) void'(send(p, first + 16 * s + offset, 4));
+          else if (s % 2 == 1 && s >= 5) cut_cell(p, first + 16 * s + offset, (s == 9) ? 3 : 2, 1'((s + round + p) % 2),
+                                                   7 + (round + p + s) % 8);
+          else void'(send(p, first + 16 * s + offset, 1));
+        end
+        cut_cell(p, first + 16 * 42 + offset, 5, 1'((round + p) % 2), 7 + (round + 3 * p) % 8);
+        void'(send(p, first + 16 * 43 + offset, 5));
+        cut_cell(p, first + 16 * 44 + offset, 2, 1'((round + p + 1) % 2), 7 + (round + 3 * p + 4) % 8);
+        void'(send(p, first + 16 * 45 + offset, 1));
+      end
+      first += 16 * 47;
+    end
+    drain(3000);
+    check_counters(1'b0);
+
+    // pairs of inputs fill their queues to 64 cells, so a cell slot lost to a cut would drop a cell
+    // that the bench vouches for
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_4040);
+    for (int p = 0; p < 8; p++) table_write(p, 6, make_entry(1'b1, 1'b0, 8'(1 << (p & 6)), 6'($urandom)));
+    first = cycle_now + 8;
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 136; s++) void'(send(p, first + 16 * s + p, 6));
+    drain(6000);
+    check_counters(1'b0);
+
+    for (int p = 0; p < 8; p++) taken[p] = 0;
+    full = 0;
+    for (int id = 1; id <= cell_count; id++) begin
+      if (cell_fate[id] == F_TAKEN || cell_fate[id] == F_TRUNCATED) taken[cell_port[id]]++;
+      if (cell_fate[id] == F_FULL && cell_header[id][17:12] != 6'd6) full++;
+    end
+    $display("backlog cut: cells taken or cut per input %0d %0d %0d %0d %0d %0d %0d %0d", taken[0], taken[1], taken[2],
+             taken[3], taken[4], taken[5], taken[6], taken[7]);
+    if (full != 0) fail($sformatf("%0d cells were dropped for a full queue before the fill", full));
+  endtask
+
   function automatic void report_summary();
     int fates [12];
     int copies;
@@ -2812,6 +2882,7 @@ module merestone_xbar_tb;
         watchdog_cycles = 100000;
         run_stuck_start();
       end
+      "backlog_cut": run_backlog_cut();
       "scan_hold": run_scan_hold();
       "short_reset": run_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
