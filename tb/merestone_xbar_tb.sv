@@ -2710,7 +2710,7 @@ module merestone_xbar_tb;
         table_rewrite(port, (port == 0) ? 0 : $urandom_range(3, 0));
       end
       4: reg_check(counter_address(0, $urandom_range(COUNTERS - 1, 0)));
-      default: reg_check(ADDRESS_STATUS);
+      default: reg_check(ADDRESS_QUEUE_LIMIT);
     endcase
   endtask
 
