@@ -2802,25 +2802,43 @@ module merestone_xbar_tb;
     first = acquire(8'hFF, 1, cycle_now + 8);
 
     // each round: four inputs send class 0 cells to one output at one cell per slot, so each
-    // input holds a full window with cells behind it when cells 5, 7, 9 and 11 are cut at
-    // word 7 to 14; then, with the queues empty, lone cells are cut the same way
+    // input holds a full window with more cells behind it when cells 9, 11, 13 and 15 are cut
+    // at word 7 to 14; then, with the queues empty, lone cells are cut the same way
     for (int round = 0; round < 14; round++) begin
       for (int p = 0; p < 8; p++) begin
         offset = (5 * p + 3 * round) % 16;
-        for (int s = 0; s < 12; s++) begin
+        for (int s = 0; s < 16; s++) begin
           if (s == 4) void'(send(p, first + 16 * s + offset, 4));
-          else if (s % 2 == 1 && s >= 5) cut_cell(p, first + 16 * s + offset, (s == 9) ? 3 : 2, 1'((s + round + p) % 2),
+          else if (s % 2 == 1 && s >= 9) cut_cell(p, first + 16 * s + offset, (s == 13) ? 3 : 2, 1'((s + round + p) % 2),
                                                    7 + (round + p + s) % 8);
           else void'(send(p, first + 16 * s + offset, 1));
         end
-        cut_cell(p, first + 16 * 42 + offset, 5, 1'((round + p) % 2), 7 + (round + 3 * p) % 8);
-        void'(send(p, first + 16 * 43 + offset, 5));
-        cut_cell(p, first + 16 * 44 + offset, 2, 1'((round + p + 1) % 2), 7 + (round + 3 * p + 4) % 8);
-        void'(send(p, first + 16 * 45 + offset, 1));
+        cut_cell(p, first + 16 * 50 + offset, 5, 1'((round + p) % 2), 7 + (round + 3 * p) % 8);
+        void'(send(p, first + 16 * 51 + offset, 5));
+        cut_cell(p, first + 16 * 52 + offset, 2, 1'((round + p + 1) % 2), 7 + (round + 3 * p + 4) % 8);
+        void'(send(p, first + 16 * 53 + offset, 1));
       end
-      first += 16 * 47;
+      first += 16 * 55;
     end
     drain(3000);
+    check_counters(1'b0);
+
+    // neighbouring inputs share an output and the ring serves the lower one first, so the upper
+    // one holds the backlog while the pair alternates real and cut cells. Every 32 slots both send a
+    // real cell, and slots booked by cut cells of the lower input go out idle, so the backlog grows
+    // through every depth of the window up to the class limit of 32, where cells may be dropped.
+    // The cut length and phase move each cancel through the claim period.
+    reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
+    for (int shift = 0; shift < 2; shift++) begin
+      for (int p = 0; p < 8; p++) table_write(p, 7, make_entry(1'b1, 1'b0, 8'(1 << ((p + 8 - shift) % 8 & 6)), 6'($urandom)));
+      first = cycle_now + 8;
+      for (int p = 0; p < 8; p++)
+        for (int s = 0; s < 196; s++)
+          if (s >= 4 && (s - 4) % 32 != 0 && (s + p + shift) % 2 == 1)
+            cut_cell(p, first + 16 * s + 8 * (s / 16) + p % 2, 7, 1'((s / 16) % 2), 7 + (s / 2) % 8);
+          else void'(send(p, first + 16 * s + 8 * (s / 16) + p % 2, 7));
+      drain(2000);
+    end
     check_counters(1'b0);
 
     // pairs of inputs fill their queues to 64 cells, so a cell slot lost to a cut would drop a cell
@@ -2837,11 +2855,15 @@ module merestone_xbar_tb;
     full = 0;
     for (int id = 1; id <= cell_count; id++) begin
       if (cell_fate[id] == F_TAKEN || cell_fate[id] == F_TRUNCATED) taken[cell_port[id]]++;
-      if (cell_fate[id] == F_FULL && cell_header[id][17:12] != 6'd6) full++;
+      if (cell_fate[id] == F_FULL && cell_header[id][17:12] < 6'd6) begin
+        if (full == 0) $display("first cell dropped for a full queue: %0d, port %0d, VCN %0d, arrival %0d", id,
+                                cell_port[id], cell_header[id][17:12], cell_arrival[id]);
+        full++;
+      end
     end
     $display("backlog cut: cells taken or cut per input %0d %0d %0d %0d %0d %0d %0d %0d", taken[0], taken[1], taken[2],
              taken[3], taken[4], taken[5], taken[6], taken[7]);
-    if (full != 0) fail($sformatf("%0d cells were dropped for a full queue before the fill", full));
+    if (full != 0) fail($sformatf("%0d cells were dropped for a full queue before the shared outputs", full));
   endtask
 
   function automatic void report_summary();
