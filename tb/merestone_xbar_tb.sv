@@ -2494,7 +2494,7 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
-  // single-cycle resets: core reset with an access waiting, in both phases of axi_clk, then AXI resets
+  // single-cycle resets
   task automatic short_reset_traffic(int slots);
     int first;
     random_table(8'hFF, 0, 4, 3);
@@ -2680,7 +2680,7 @@ module merestone_xbar_tb;
     for (int p = 0; p < 8; p++) reg_check(table_address(p, 2));
   endtask
 
-  // a deframer stuck with valid and start at 1 and zero data: one accepted start every 16 cycles,
+  // a deframer stuck with valid and start at 1 and zero data gives one accepted start every 16 cycles,
   // each truncated by the next start, and 15 rejected starts between them
   function automatic int stuck_start(int port, int first, int slots);
     int id;
@@ -2732,7 +2732,7 @@ module merestone_xbar_tb;
     first = acquire(8'hFE, 0, cycle_now + 8);
     traffic_next = random_traffic(8'hFE, first, 56, 40, 0, 4, 0);
 
-    // table accesses and counter reads run throughout; DROP_TRUNCATED is cleared once and then
+    // table accesses and counter reads run throughout, and DROP_TRUNCATED is cleared once and then
     // left to saturate at one count per cycle
     cleared_at = NEVER;
     saturated = 1'b0;
@@ -2787,6 +2787,7 @@ module merestone_xbar_tb;
     int free_output;
     int taken [8];
     int full;
+    int shift;
 
     wait_sweep();
     reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_100E);
@@ -2801,9 +2802,9 @@ module merestone_xbar_tb;
     end
     first = acquire(8'hFF, 1, cycle_now + 8);
 
-    // each round: four inputs send class 0 cells to one output at one cell per slot, so each
-    // input holds a full window with more cells behind it when cells 9, 11, 13 and 15 are cut
-    // at word 7 to 14; then, with the queues empty, lone cells are cut the same way
+    // four inputs send class 0 cells to one output at one cell per slot, so each input holds a
+    // full window with more cells behind it when cells 9, 11, 13 and 15 are cut at word 7 to 14.
+    // lone cells are then cut the same way once the queues are empty
     for (int round = 0; round < 14; round++) begin
       for (int p = 0; p < 8; p++) begin
         offset = (5 * p + 3 * round) % 16;
@@ -2824,16 +2825,18 @@ module merestone_xbar_tb;
     check_counters(1'b0);
 
     // neighbouring inputs share an output and the ring serves the lower one first, so the upper
-    // one holds the backlog while the pair alternates real and cut cells. Every 32 slots both send a
+    // one holds the backlog while the pair alternates real and cut cells. every 32 slots both send a
     // real cell, and slots booked by cut cells of the lower input go out idle, so the backlog grows
     // through every depth of the window up to the class limit of 32, where cells may be dropped.
-    // The cut length and phase move each cancel through the claim period.
+    // the cut length and phase move each cancel through the claim period, in both classes
     reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
-    for (int shift = 0; shift < 2; shift++) begin
-      for (int p = 0; p < 8; p++) table_write(p, 7, make_entry(1'b1, 1'b0, 8'(1 << ((p + 8 - shift) % 8 & 6)), 6'($urandom)));
+    for (int pass = 0; pass < 4; pass++) begin
+      shift = pass % 2;
+      for (int p = 0; p < 8; p++)
+        table_write(p, 7, make_entry(1'b1, 1'(pass / 2), 8'(1 << ((p + 8 - shift) % 8 & 6)), 6'($urandom)));
       first = cycle_now + 8;
       for (int p = 0; p < 8; p++)
-        for (int s = 0; s < 196; s++)
+        for (int s = 0; s < 164; s++)
           if (s >= 4 && (s - 4) % 32 != 0 && (s + p + shift) % 2 == 1)
             cut_cell(p, first + 16 * s + 8 * (s / 16) + p % 2, 7, 1'((s / 16) % 2), 7 + (s / 2) % 8);
           else void'(send(p, first + 16 * s + 8 * (s / 16) + p % 2, 7));
