@@ -9,7 +9,8 @@ carries the rewritten header, its payload and arrives exactly once at every
 output of its bitmap, in order per input and class. ``bypass_out`` is checked
 every cycle, and a protocol monitor checks every AXI handshake and response.
 Counters are read over AXI and compared exactly where the specification fixes
-them.
+them. The AXI master raises a valid signal only after the first ``axi_clk`` edge
+that samples ``axi_rst_n`` high.
 
 Sign-off runs the bench in Verilator, once per run below. It also runs in the
 four-state simulator. Assertions in the RTL (named, in ``switch_core``, the
@@ -78,6 +79,64 @@ Runs
        book far slots. Bursts that leave a young cell outside a full window.
        Random multicast near full output load, with truncations.
      - R2, R5
+   * - ``stuck_start``
+     - Port 0 holds ``ingress_valid`` and ``ingress_start`` at 1 with zero data
+       (a correct header) for about 4,400 slots, while ports 1 to 7 carry cells
+       on their own entries of both tables and table reads and writes run
+       throughout. No word of port 0 leaves, every other cell leaves on the
+       outputs and with the downlink VCN of its own entry, and no cell is
+       dropped for a full queue. Every table access is answered within 24
+       cycles and every register access within 16. ``DROP_TRUNCATED`` of port
+       0 counts one per cycle, is read while it counts, is cleared and then
+       saturates at 0xFFFF. After a second clear it counts exactly again, and
+       port 0 carries cells with exact latency.
+     - R1
+   * - ``backlog_cut``
+     - Four inputs send class 0 cells to one output at one cell per slot, so
+       each holds a full window with cells queued behind it when cells are cut
+       after 7 to 14 words, by a missing word or by an early start, unicast and
+       multicast. Lone cells are cut the same way once the queues have drained.
+       Class 0 limit 14 with no cell dropped for a full queue, and over 200
+       cells through the 64 cell slots of every input. Neighbouring inputs then
+       share an output with real and cut cells alternating. The backlog of the
+       input served second grows through every depth of the window while the
+       cut length and phase move each cancel through the claim period, which
+       brings cancels into the cycle in which the cell leaves the queue. Pairs
+       of inputs finally fill their queues to 64.
+     - R5
+   * - ``scan_hold``
+     - ``scan_en`` at 1 for 40, 64 and 12 cycles while ``bypass_in`` changes
+       every cycle, with a one-cycle core reset inside the last two windows.
+       ``bypass_out`` keeps its value, shows the held first stage in the cycle
+       after ``scan_en`` falls and follows ``bypass_in`` two cycles late from
+       then on. Nothing else is judged from the first window until a full core
+       and AXI reset, after which cells, counters and registers are checked.
+     -
+   * - ``short_reset``
+     - ``rst_n`` low for one cycle in mid-traffic while a register read, a
+       counter write or a table read waits for its answer, once on an
+       ``axi_clk`` edge and once between two. SLVERR with read data 0 within
+       the bound below, an access right after, reset values, the sweep. A read
+       offered during the pulse fails or returns the reset value.
+       ``axi_rst_n`` low for one ``axi_clk`` cycle drops a held read and a held
+       write response for good. A ``QUEUE_LIMIT`` write and a table write just
+       before it give either value. An access follows in the first cycle after
+       each reset, and switching, counters and tables carry on.
+     - R3, R11
+
+A transfer waiting at a one-cycle core reset must be answered within its own
+bound from the handshake (16 cycles for a register, 24 for a table), or within
+16 cycles after the logic has entered reset (5 cycles after ``rst_n`` is driven
+low), whichever is later. A held response must be gone 12 cycles after
+``axi_rst_n`` is driven low for one ``axi_clk`` cycle.
+
+``scan_hold`` and ``short_reset`` were run on the RTL before both bypass stages
+held in scan and before ``core_ready`` was held one cycle past a core reset.
+``scan_hold`` failed in the first held cycle ("bypass_out ... moved while
+scan_en is 1", cycle 1820). ``short_reset`` failed in the three trials whose
+reset falls between ``axi_clk`` edges. The register read and the counter write
+were answered OKAY, and the table read was answered after the sweep, 243
+cycles past its bound. The trials on an ``axi_clk`` edge passed.
 
 The RTL assertions ``read_after_write`` (R1), ``booking_read_whole`` (R2),
 ``token_every_eight`` (R9), ``output_booked_once`` and ``lane_booked_once`` were
@@ -120,9 +179,13 @@ Results
    * - Check
      - Result
      - Run
-   * - bench, 8 runs
-     - pass, about 12 s of simulation in all
+   * - bench, 12 runs
+     - pass, 28 s of simulation in all (``stuck_start`` 9 s, ``backlog_cut``
+       5 s), 34 s with coverage running beside it
      - sign-off ``bench``
+   * - longest answer with port 0 stuck
+     - table 20 cycles (bound 24), register 14 cycles (bound 16)
+     - ``stuck_start``
    * - ``egress_gbps``
      - 26.595
      - ``workload``
@@ -132,28 +195,46 @@ Results
    * - ``latency_cycles``
      - 39
      - ``latency``
+   * - coverage
+     - lines 99.76% (818 of 820), branches 99.42% (340 of 342)
+     - sign-off ``coverage``
    * - mutants, default draw
-     - 27 of 30 and 17 of 20 caught (bars 26 and 14)
+     - 28 of 30 and 17 of 20 caught (bars 26 and 14)
      - sign-off ``mutants``
    * - mutants, draws 2 and 3
-     - 25 of 30 (one short of the bar), 16 and 18 of 20
+     - 25 of 30 (one short of the bar), 16 and 18 of 20, with the first eight
+       runs only (not repeated with twelve)
      - sign-off ``mutants --seed``
 
 Weaknesses
 ----------
 
-* The mutants bar is met narrowly. Survivors on other draws are the crossbar's
-  OR of one-hot sources, the slot phase after reset (not fixed by the
-  specification), the rotation of the start stop (order between inputs is
-  free), the ``young_hold`` timing of a single input and a cancel that meets a
-  window refill (about 360 more slots of traffic would be needed), the upper
-  bits of ``CELLS_OUT`` (over 8,192 counts), clock-gate enables that lose their
-  reset, and the first clause of the order rule, which never binds with the
-  oldest-first search (see the plan).
+* The mutants bar is met narrowly. Survivors of the default draw are the
+  crossbar's OR of one-hot sources, the rotation of the start stop (order
+  between inputs is free), the upper bits of ``CELLS_OUT`` (over 8,192 counts)
+  and clock-gate enables that lose their reset. Other draws add the slot phase
+  after reset (not fixed by the specification), the ``young_hold`` timing of a
+  single input and the first clause of the order rule, which never binds with
+  the oldest-first search (see the plan). A cancel that meets the pop of its
+  cell from the queue is caught by ``backlog_cut``.
 * ``scan_out`` is not checked, because the netlist drives it from the chains.
-* Counter saturation at 0xFFFF needs about 70,000 cycles and is not in the
-  sign-off runs.
-* Fairness between inputs ("no input is favoured for long") is not measured.
+* Saturation at 0xFFFF is run for ``DROP_TRUNCATED`` alone, which a stuck
+  start raises by one per cycle. The other counters count at most one cell per
+  slot and would need over a million cycles.
+* With a one-cycle core reset the bench cannot know the cycle in which the
+  logic is in reset, so ready signals held at 0 are checked only through the
+  waiting transfer (no other handshake before its answer) and the read offered
+  during the pulse. After a one-cycle AXI reset the bench checks that responses
+  are dropped, not that the ready signals wait for the core side.
+* ``scan_hold`` has not been run on a netlist. The reset pipeline of the bypass
+  stages is in a scan chain, so after a shift it can hold 0 and clear both
+  stages in the first cycles after ``scan_en`` falls. ``bypass_out`` would then
+  not follow ``bypass_in`` two cycles later, as the specification states.
+* Fairness between inputs ("no input is favoured for long") is not checked.
+  Under sustained contention the ring serves inputs in ring order. In the
+  rounds of ``backlog_cut``, inputs 0 to 3 sharing output 0 wait 120, 273, 374
+  and 447 cycles on average, and of two neighbouring inputs on one output the
+  upper one holds the whole backlog.
 * A count that meets the clear of another counter of the same port in the same
   cycle is lost. The specification allows this only for events between the
   handshake and the response.
