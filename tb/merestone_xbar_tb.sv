@@ -168,6 +168,11 @@ module merestone_xbar_tb;
     return k >= axi_reset_low + 11 && k <= axi_reset_high;
   endfunction
 
+  // an AXI reset of any length has dropped every response by 12 cycles after it was driven low
+  function automatic bit axi_reset_near(int k);
+    return k >= axi_reset_low && k <= axi_reset_low + 12;
+  endfunction
+
   // cell records
   int cell_count = 0;
   int cell_port [MAX_CELLS];
@@ -820,11 +825,22 @@ module merestone_xbar_tb;
     end
   endfunction
 
-  // bypass
+  // bypass, with both stages held from the cycle after scan_en rises to the cycle it falls
+  int scan_from = NEVER;
+  int scan_to = NEVER;
+  logic [127:0] scan_held_out = '0;
+  logic [127:0] scan_held_west = '0;
+
   function automatic void check_bypass(int k);
     logic [127:0] expected;
     expected = bypass_history[(k + 2) % 4];
-    if (core_in_reset(k)) begin
+    if (k > scan_from && k <= scan_to) begin
+      if (bypass_out !== scan_held_out)
+        fail($sformatf("bypass_out %032h moved while scan_en is 1, held value %032h", bypass_out, scan_held_out));
+    end else if (k == scan_to + 1) begin
+      if (bypass_out !== scan_held_west)
+        fail($sformatf("bypass_out %032h after scan_en fell, expected the held first stage %032h", bypass_out, scan_held_west));
+    end else if (core_in_reset(k)) begin
       if (bypass_out !== 128'h0) fail("bypass_out is not 0 during the core reset");
     end else if ((k >= reset_low && k < reset_low + 6) || (k > reset_high && k <= reset_high + 7)) begin
       if (bypass_out !== expected && bypass_out !== 128'h0) fail("bypass_out is neither bypass_in two cycles earlier nor 0 near a reset");
@@ -835,6 +851,7 @@ module merestone_xbar_tb;
 
   // samples just before each rising edge
   bit judge_core = 1'b0;
+  bit blackout = 1'b0;
   logic sampled_awready = 1'b0;
   logic sampled_wready = 1'b0;
   logic sampled_bvalid = 1'b0;
@@ -857,7 +874,7 @@ module merestone_xbar_tb;
     sampled_cycle = cycle_now;
     if (cycle_now >= 8) judge_core = 1'b1;
     if (judge_core) begin
-      check_egress(cycle_now);
+      if (!blackout) check_egress(cycle_now);
       check_bypass(cycle_now);
     end
     for (int p = 0; p < 8; p++) model_port(p, cycle_now);
@@ -877,12 +894,28 @@ module merestone_xbar_tb;
   logic [31:0] last_rdata = '0;
   logic [1:0] last_rresp = '0;
 
+  bit axi_drop_due = 1'b0;
+
+  // longest answers away from resets and the sweep, in cycles from the handshake
+  int answer_worst_register = 0;
+  int answer_worst_table = 0;
+
+  function automatic void note_answer_time(int k);
+    if (axi_busy_cycle <= reset_high + 262 || axi_busy_cycle <= axi_reset_high + 12) return;
+    if (axi_busy_address >= 12'h800) begin
+      if (k - axi_busy_cycle > answer_worst_table) answer_worst_table = k - axi_busy_cycle;
+    end else if (k - axi_busy_cycle > answer_worst_register) begin
+      answer_worst_register = k - axi_busy_cycle;
+    end
+  endfunction
+
   function automatic int answer_deadline();
     int deadline;
     deadline = axi_busy_cycle + ((axi_busy_address >= 12'h800) ? 24 : 16);
     if (axi_busy_address >= 12'h800 && axi_busy_cycle < reset_high + 262)
       if (deadline < reset_high + 262 + 24) deadline = reset_high + 262 + 24;
     if (axi_busy_hit) deadline = (reset_high == NEVER) ? NEVER : reset_high + 64;
+    if (reset_low >= axi_busy_cycle && deadline < reset_low + 21) deadline = reset_low + 21;
     return deadline;
   endfunction
 
@@ -890,8 +923,12 @@ module merestone_xbar_tb;
     int k;
     int busy_before;
     k = sampled_cycle;
-    if (k >= 12) begin
+    if (k >= 12 && !blackout) begin
       if (axi_in_reset(k)) axi_busy = 0;
+      if (axi_drop_due && k >= axi_reset_low + 12) begin
+        if (axi_busy != 0 && axi_busy_cycle <= axi_reset_low) axi_busy = 0;
+        axi_drop_due = 1'b0;
+      end
       // an answer launched while the reset is still entering may be either
       if (axi_busy != 0 && !axi_busy_answered && k >= reset_low + 8 && k <= reset_high) axi_busy_hit = 1'b1;
       busy_before = axi_busy;
@@ -903,6 +940,7 @@ module merestone_xbar_tb;
         end else begin
           if (!axi_busy_answered) begin
             axi_busy_answered = 1'b1;
+            note_answer_time(k);
             if (axi_busy_hit && sampled_bresp !== SLVERR)
               fail($sformatf("write to %03h accepted before the core reset answered %b, expected SLVERR", axi_busy_address, sampled_bresp));
           end
@@ -911,7 +949,7 @@ module merestone_xbar_tb;
         if (last_bvalid && !last_bready && sampled_bresp !== last_bresp) fail("BRESP changed before BREADY");
       end else if (sampled_bvalid !== 1'b0) begin
         fail("BVALID is unknown");
-      end else if (last_bvalid && !last_bready && !axi_in_reset(k)) begin
+      end else if (last_bvalid && !last_bready && !axi_in_reset(k) && !axi_reset_near(k)) begin
         fail("BVALID fell before BREADY");
       end
 
@@ -922,6 +960,7 @@ module merestone_xbar_tb;
         end else begin
           if (!axi_busy_answered) begin
             axi_busy_answered = 1'b1;
+            note_answer_time(k);
             if (axi_busy_hit && (sampled_rresp !== SLVERR || sampled_rdata !== 32'h0))
               fail($sformatf("read of %03h accepted before the core reset answered %b with %08h, expected SLVERR and 0",
                              axi_busy_address, sampled_rresp, sampled_rdata));
@@ -932,7 +971,7 @@ module merestone_xbar_tb;
           fail("RDATA or RRESP changed before RREADY");
       end else if (sampled_rvalid !== 1'b0) begin
         fail("RVALID is unknown");
-      end else if (last_rvalid && !last_rready && !axi_in_reset(k)) begin
+      end else if (last_rvalid && !last_rready && !axi_in_reset(k) && !axi_reset_near(k)) begin
         fail("RVALID fell before RREADY");
       end
 
@@ -1213,8 +1252,11 @@ module merestone_xbar_tb;
       waited++;
     end
     if (taken && !answered && !axi_abort) fail($sformatf("write to %03h never answered", address));
-    if (!axi_abort) #(drive_ns);
-    s_axi_bready = 1'b1;
+    // an AXI reset leaves a held BREADY low, so that a response it should drop is not taken
+    if (!axi_abort) begin
+      #(drive_ns);
+      s_axi_bready = 1'b1;
+    end
     axi_point = $realtime;
   endtask
 
@@ -1270,8 +1312,10 @@ module merestone_xbar_tb;
       waited++;
     end
     if (taken && !answered && !axi_abort) fail($sformatf("read of %03h never answered", address));
-    if (!axi_abort) #(drive_ns);
-    s_axi_rready = 1'b1;
+    if (!axi_abort) begin
+      #(drive_ns);
+      s_axi_rready = 1'b1;
+    end
     axi_point = $realtime;
   endtask
 
@@ -1530,13 +1574,16 @@ module merestone_xbar_tb;
     axi_rst_n = 1'b0;
     axi_reset_low = cycle_now;
     axi_reset_high = NEVER;
+    axi_drop_due = 1'b1;
   endtask
 
+  // valid may rise only after the first axi_clk edge that samples axi_rst_n high
   task automatic axi_reset_release();
     axi_edge_point();
     axi_rst_n = 1'b1;
     axi_reset_high = cycle_now;
     axi_abort = 1'b0;
+    axi_point = -1.0;
   endtask
 
   task automatic power_on();
@@ -1561,6 +1608,7 @@ module merestone_xbar_tb;
     axi_rst_n = 1'b1;
     reset_high = cycle_now;
     axi_reset_high = cycle_now;
+    axi_point = -1.0;
   endtask
 
   task automatic wait_sweep();
@@ -2385,6 +2433,442 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
+  // bypass held through scan shift, a core reset included
+  task automatic scan_window(int length, int reset_at);
+    scan_held_out = bypass_history[(cycle_now + 2) % 4];
+    scan_held_west = bypass_history[(cycle_now + 3) % 4];
+    scan_en = 1'b1;
+    scan_from = cycle_now;
+    scan_to = NEVER;
+    for (int i = 0; i < length; i++) begin
+      if (reset_at >= 0 && i == reset_at) core_reset_assert();
+      if (reset_at >= 0 && i == reset_at + 1) core_reset_release();
+      wait_cycles(1);
+    end
+    scan_en = 1'b0;
+    scan_to = cycle_now;
+    wait_cycles(24);
+  endtask
+
+  task automatic run_scan_hold();
+    int first;
+
+    wait_sweep();
+    for (int p = 0; p < 8; p++) table_write(p, 3, make_entry(1'b1, 1'b0, 8'(1 << ((p + 3) % 8)), 6'($urandom)));
+    first = acquire(8'hFF, 3, cycle_now + 8);
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 6; s++) void'(send_exact(p, first + 16 * s + p, 3));
+    drain(800);
+    check_counters(1'b0);
+
+    // on a netlist scan_en shifts every other register, so nothing but bypass_out is judged
+    // from the first window until a full core and AXI reset
+    blackout = 1'b1;
+    scan_window(40, -1);
+    scan_window(64, 20);
+    scan_window(12, 0);
+
+    core_reset_assert();
+    axi_reset_assert();
+    repeat (4) axi_edge_point();
+    axi_reset_release();
+    while (axi_clk !== 1'b1) wait_cycles(1);
+    core_reset_release();
+    wait_cycles(12);
+    for (int o = 0; o < 8; o++) egress_word[o] = -1;
+    axi_busy = 0;
+    axi_drop_due = 1'b0;
+    blackout = 1'b0;
+
+    // everything works again after the resets
+    reg_check(ADDRESS_QUEUE_LIMIT);
+    reg_check(ADDRESS_DELINEATION);
+    reg_check(table_address(4, 3));
+    wait_sweep();
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++) table_write(p, 3, make_entry(1'b1, 1'b1, 8'(1 << ((p + 5) % 8)), 6'($urandom)));
+    first = acquire(8'hFF, 3, cycle_now + 8);
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 6; s++) void'(send_exact(p, first + 16 * s + p, 3));
+    drain(800);
+    check_counters(1'b0);
+  endtask
+
+  // single-cycle resets
+  task automatic short_reset_traffic(int slots);
+    int first;
+    random_table(8'hFF, 0, 4, 3);
+    first = acquire(8'hFF, 0, cycle_now + 8);
+    void'(random_traffic(8'hFF, first, slots, 60, 0, 4, 0));
+  endtask
+
+  task automatic core_pulse_trial(int kind, bit between);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    int handshake;
+    int deadline;
+    logic [11:0] address;
+    string what;
+
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_1C1C);
+    reg_write(counter_address(2, CELLS_IN), 32'h0);
+    wait_cycles($urandom_range(120, 60));
+    case (kind)
+      0: address = ADDRESS_QUEUE_LIMIT;
+      1: address = counter_address(2, CELLS_IN);
+      default: address = table_address(1, 2);
+    endcase
+    what = $sformatf("read of %03h with a one-cycle core reset", address);
+    if (kind == 1) what = $sformatf("write of %03h with a one-cycle core reset", address);
+    if (between) what = {what, " between axi_clk edges"};
+    else what = {what, " on an axi_clk edge"};
+
+    // the clk edge that samples rst_n low is an axi_clk rising edge when axi_clk is low now
+    axi_accepted = 1'b0;
+    fork
+      begin
+        if (kind == 1) axi_write(address, $urandom, 4'hF, 0, 0, response, answered);
+        else axi_read(address, 0, data, response, answered);
+      end
+      begin
+        while (!axi_accepted) wait_cycles(1);
+        handshake = axi_handshake;
+        wait_cycles(1);
+        while ((axi_clk === 1'b1) != between) wait_cycles(1);
+        core_reset_assert();
+        wait_cycles(1);
+        core_reset_release();
+        cancel_plan(cycle_now + 1);
+      end
+    join
+
+    // the logic enters reset within 4 cycles, then the access gets the bound of a register access
+    deadline = handshake + ((address >= 12'h800) ? 24 : 16);
+    if (deadline < reset_low + 5 + 16) deadline = reset_low + 5 + 16;
+    if (!answered)
+      fail($sformatf("%s never answered", what));
+    else if (axi_answer > deadline)
+      fail($sformatf("%s answered in cycle %0d, past the bound of cycle %0d", what, axi_answer, deadline));
+    else if (axi_answer >= reset_low + 7 && (response !== SLVERR || (kind != 1 && data !== 32'h0)))
+      fail($sformatf("%s answered %b with %08h in cycle %0d, expected SLVERR and 0", what, response, data, axi_answer));
+    else if (verbose)
+      $display("cycle %0d: %s answered %b in cycle %0d (handshake %0d, reset %0d)", cycle_now, what, response, axi_answer,
+               handshake, reset_low);
+
+    // an access right after, then the sweep
+    reg_check(ADDRESS_QUEUE_LIMIT);
+    reg_check(table_address(1, 2));
+    reg_check(ADDRESS_DELINEATION);
+    wait_sweep();
+    check_counters(1'b0);
+  endtask
+
+  // a read offered while rst_n is low for one cycle is refused or failed until the logic is out of reset
+  task automatic core_pulse_offer(bit between);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    wait_cycles(30);
+    while ((axi_clk === 1'b1) != between) wait_cycles(1);
+    core_reset_assert();
+    fork
+      axi_read(ADDRESS_QUEUE_LIMIT, 0, data, response, answered);
+      begin
+        wait_cycles(1);
+        core_reset_release();
+      end
+    join
+    if (!answered || !((response === SLVERR && data === 32'h0) || (response === OKAY && data === QUEUE_LIMIT_RESET)))
+      fail($sformatf("read offered at a one-cycle core reset answered %b with %08h", response, data));
+    cancel_plan(cycle_now + 1);
+    wait_sweep();
+  endtask
+
+  task automatic settle_table(int port, int vcn, logic [31:0] data);
+    table_now[table_index(port, vcn)] = data[15:0];
+    table_before[table_index(port, vcn)] = data[15:0];
+    table_answer[table_index(port, vcn)] = cycle_now;
+  endtask
+
+  task automatic run_short_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    logic [15:0] entry;
+
+    wait_sweep();
+    reg_write(ADDRESS_DELINEATION, 32'h0000_0305);
+    short_reset_traffic(40);
+
+    // core reset in both phases, with a register read, a counter write and a table read waiting
+    for (int trial = 0; trial < 6; trial++) begin
+      core_pulse_trial(trial % 3, trial >= 3);
+      short_reset_traffic(30);
+    end
+    core_pulse_offer(1'b0);
+    core_pulse_offer(1'b1);
+    short_reset_traffic(120);
+    wait_cycles(200);
+
+    // a held read response is dropped by a one-cycle AXI reset and never comes back
+    fork
+      axi_read(counter_address(5, CELLS_IN), 400, data, response, answered);
+      begin
+        wait_cycles(1);
+        while (!(axi_busy == 2 && axi_busy_answered)) wait_cycles(1);
+        wait_cycles(6);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    wait_until(axi_reset_low + 16);
+    s_axi_rready = 1'b1;
+    reg_check(counter_address(5, CELLS_IN));
+
+    // the same for a held write response
+    fork
+      axi_write(counter_address(6, DROP_HEC), 32'h0, 4'hF, 0, 400, response, answered);
+      begin
+        wait_cycles(1);
+        while (!(axi_busy == 1 && axi_busy_answered)) wait_cycles(1);
+        wait_cycles(4);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    wait_until(axi_reset_low + 16);
+    s_axi_bready = 1'b1;
+
+    // writes accepted just before a one-cycle AXI reset may or may not take effect
+    axi_accepted = 1'b0;
+    fork
+      axi_write(ADDRESS_QUEUE_LIMIT, 32'h0000_1919, 4'hF, 0, 0, response, answered);
+      begin
+        while (!axi_accepted) wait_cycles(1);
+        wait_cycles(1);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    reg_read(ADDRESS_QUEUE_LIMIT, data);
+    limit_now = data;
+    limit_before = data;
+    limit_settled = 1'b1;
+
+    entry = table_now[table_index(3, 1)];
+    entry[13:0] = {8'($urandom_range(255, 1)), 6'($urandom)};
+    axi_accepted = 1'b0;
+    fork
+      axi_write(table_address(3, 1), {16'h0, entry}, 4'hF, 0, 0, response, answered);
+      begin
+        while (!axi_accepted) wait_cycles(1);
+        wait_cycles(3);
+        axi_reset_assert();
+        axi_reset_release();
+      end
+    join
+    reg_read(table_address(3, 1), data);
+    settle_table(3, 1, data);
+
+    // idle, then an access in the first cycle after it
+    axi_reset_assert();
+    axi_reset_release();
+    reg_check(counter_address(7, CELLS_OUT));
+    drain(2000);
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++) reg_check(table_address(p, 2));
+  endtask
+
+  // a deframer stuck with valid and start at 1 and zero data gives one accepted start every 16 cycles,
+  // each truncated by the next start, and 15 rejected starts between them
+  function automatic int stuck_start(int port, int first, int slots);
+    int id;
+    for (int s = 0; s < slots; s++) begin
+      id = new_cell(port, 0, 1'b0);
+      cell_header[id] = 32'h0;
+      put_cell(id, first + 16 * s, 1);
+      for (int j = 1; j < 16; j++) put_word(port, first + 16 * s + j, 1'b1, 1'b1, 32'h0);
+    end
+    return first + 16 * slots;
+  endfunction
+
+  // a table write that keeps validity and class, so cells in flight may use either entry
+  task automatic table_rewrite(int port, int vcn);
+    logic [15:0] entry;
+    entry = table_now[table_index(port, vcn)];
+    table_write(port, vcn, make_entry(entry[15], entry[14], random_bitmap((port == 0) ? 8 : 1), 6'($urandom)));
+  endtask
+
+  task automatic stuck_axi_step();
+    int port;
+    case ($urandom_range(5, 0))
+      0, 1: reg_check(table_address($urandom_range(7, 0), $urandom_range(63, 0)));
+      2: table_write($urandom_range(7, 0), $urandom_range(63, 8), 16'($urandom));
+      3: begin
+        port = $urandom_range(7, 0);
+        table_rewrite(port, (port == 0) ? 0 : $urandom_range(3, 0));
+      end
+      4: reg_check(counter_address(0, $urandom_range(COUNTERS - 1, 0)));
+      default: reg_check(ADDRESS_QUEUE_LIMIT);
+    endcase
+  endtask
+
+  task automatic run_stuck_start();
+    int first;
+    int stuck_next;
+    int traffic_next;
+    int cleared_at;
+    bit saturated;
+
+    wait_sweep();
+    table_write(0, 0, make_entry(1'b1, 1'b0, 8'hFF, 6'h3F));
+    for (int p = 1; p < 8; p++)
+      for (int v = 0; v < 4; v++)
+        table_write(p, v, make_entry(1'b1, 1'(v == 3), (v == 0) ? 8'(1 << p) : random_bitmap(1), 6'(8 * p + v)));
+
+    // port 0 sticks while the others acquire delineation
+    stuck_next = stuck_start(0, cycle_now + 8, 64);
+    first = acquire(8'hFE, 0, cycle_now + 8);
+    traffic_next = random_traffic(8'hFE, first, 56, 40, 0, 4, 0);
+
+    // table accesses and counter reads run throughout, and DROP_TRUNCATED is cleared once and then
+    // left to saturate at one count per cycle
+    cleared_at = NEVER;
+    saturated = 1'b0;
+    while (!saturated || cycle_now < stuck_next + 64) begin
+      if (!saturated && stuck_next - cycle_now < 1200) begin
+        stuck_next = stuck_start(0, stuck_next, 64);
+        traffic_next = random_traffic(8'hFE, traffic_next, 62, (stuck_next < 16000) ? 40 : 15, 0, 4, 0);
+      end
+      stuck_axi_step();
+      if (cleared_at == NEVER && cycle_now > 3000) begin
+        reg_write(counter_address(0, DROP_TRUNCATED), $urandom);
+        reg_write(counter_address(0, DROP_UNSYNC), $urandom);
+        cleared_at = cycle_now;
+        reg_check(counter_address(0, DROP_TRUNCATED));
+        reg_check(counter_address(0, DROP_UNSYNC));
+      end
+      if (cleared_at != NEVER && count_low[0][DROP_TRUNCATED] == 65535) saturated = 1'b1;
+    end
+    $display("stuck start: DROP_TRUNCATED of port 0 saturated by cycle %0d, longest register answer %0d cycles, longest table answer %0d cycles",
+             cycle_now, answer_worst_register, answer_worst_table);
+    if (answer_worst_table == 0) fail("no table access was timed while port 0 was stuck");
+    drain(2000);
+    check_counters(1'b0);
+
+    // the counter counts again from 0 after a clear, and port 0 carries cells again
+    reg_write(counter_address(0, DROP_TRUNCATED), 32'h0);
+    reg_check(counter_address(0, DROP_TRUNCATED));
+    first = stuck_start(0, cycle_now + 8, 50);
+    for (int s = 0; s < 8; s++) void'(send_exact(0, first + 16 + 16 * s, 0));
+    drain(1000);
+    check_counters(1'b0);
+    if (count_low[0][DROP_TRUNCATED] != 800 || count_low[0][CELLS_IN] != 8)
+      fail($sformatf("port 0 after the clear: model counts %0d truncated and %0d in, expected 800 and 8",
+                     count_low[0][DROP_TRUNCATED], count_low[0][CELLS_IN]));
+    for (int id = 1; id <= cell_count; id++)
+      if (cell_fate[id] == F_FULL) begin
+        fail($sformatf("cell %0d of port %0d was dropped for a full queue at a load that never fills one", id, cell_port[id]));
+        break;
+      end
+  endtask
+
+  // cells cut short behind a backlog of their class, and alone
+  function automatic void cut_cell(int port, int start, int vcn, bit early_start, int words);
+    void'(send_short(port, start, vcn, words));
+    if (early_start) void'(send_short(port, start + words, vcn, 16 - words));
+  endfunction
+
+  task automatic run_backlog_cut();
+    int first;
+    int hot;
+    int offset;
+    int free_output;
+    int taken [8];
+    int full;
+    int shift;
+
+    wait_sweep();
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_100E);
+    for (int p = 0; p < 8; p++) begin
+      hot = (p < 4) ? 0 : 4;
+      free_output = hot + 1 + (p % 4) % 3;
+      table_write(p, 1, make_entry(1'b1, 1'b0, 8'(1 << hot), 6'($urandom)));
+      table_write(p, 2, make_entry(1'b1, 1'b0, 8'(1 << hot), 6'($urandom)));
+      table_write(p, 3, make_entry(1'b1, 1'b0, 8'(1 << hot) | 8'(1 << (hot + 2)), 6'($urandom)));
+      table_write(p, 4, make_entry(1'b1, 1'b1, 8'(1 << free_output), 6'($urandom)));
+      table_write(p, 5, make_entry(1'b1, 1'b0, 8'(1 << free_output), 6'($urandom)));
+    end
+    first = acquire(8'hFF, 1, cycle_now + 8);
+
+    // four inputs send class 0 cells to one output at one cell per slot, so each input holds a
+    // full window with more cells behind it when cells 9, 11, 13 and 15 are cut at word 7 to 14.
+    // lone cells are then cut the same way once the queues are empty
+    for (int round = 0; round < 14; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        offset = (5 * p + 3 * round) % 16;
+        for (int s = 0; s < 16; s++) begin
+          if (s == 4) void'(send(p, first + 16 * s + offset, 4));
+          else if (s % 2 == 1 && s >= 9) cut_cell(p, first + 16 * s + offset, (s == 13) ? 3 : 2, 1'((s + round + p) % 2),
+                                                   7 + (round + p + s) % 8);
+          else void'(send(p, first + 16 * s + offset, 1));
+        end
+        cut_cell(p, first + 16 * 50 + offset, 5, 1'((round + p) % 2), 7 + (round + 3 * p) % 8);
+        void'(send(p, first + 16 * 51 + offset, 5));
+        cut_cell(p, first + 16 * 52 + offset, 2, 1'((round + p + 1) % 2), 7 + (round + 3 * p + 4) % 8);
+        void'(send(p, first + 16 * 53 + offset, 1));
+      end
+      first += 16 * 55;
+    end
+    drain(3000);
+    check_counters(1'b0);
+
+    // neighbouring inputs share an output and the ring serves the lower one first, so the upper
+    // one holds the backlog while the pair alternates real and cut cells. every 32 slots both send a
+    // real cell, and slots booked by cut cells of the lower input go out idle, so the backlog grows
+    // through every depth of the window up to the class limit of 32, where cells may be dropped.
+    // the cut length and phase move each cancel through the claim period, in both classes
+    reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
+    for (int pass = 0; pass < 4; pass++) begin
+      shift = pass % 2;
+      for (int p = 0; p < 8; p++)
+        table_write(p, 7, make_entry(1'b1, 1'(pass / 2), 8'(1 << ((p + 8 - shift) % 8 & 6)), 6'($urandom)));
+      first = cycle_now + 8;
+      for (int p = 0; p < 8; p++)
+        for (int s = 0; s < 164; s++)
+          if (s >= 4 && (s - 4) % 32 != 0 && (s + p + shift) % 2 == 1)
+            cut_cell(p, first + 16 * s + 8 * (s / 16) + p % 2, 7, 1'((s / 16) % 2), 7 + (s / 2) % 8);
+          else void'(send(p, first + 16 * s + 8 * (s / 16) + p % 2, 7));
+      drain(2000);
+    end
+    check_counters(1'b0);
+
+    // pairs of inputs fill their queues to 64 cells, so a cell slot lost to a cut would drop a cell
+    // that the bench vouches for
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_4040);
+    for (int p = 0; p < 8; p++) table_write(p, 6, make_entry(1'b1, 1'b0, 8'(1 << (p & 6)), 6'($urandom)));
+    first = cycle_now + 8;
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 136; s++) void'(send(p, first + 16 * s + p, 6));
+    drain(6000);
+    check_counters(1'b0);
+
+    for (int p = 0; p < 8; p++) taken[p] = 0;
+    full = 0;
+    for (int id = 1; id <= cell_count; id++) begin
+      if (cell_fate[id] == F_TAKEN || cell_fate[id] == F_TRUNCATED) taken[cell_port[id]]++;
+      if (cell_fate[id] == F_FULL && cell_header[id][17:12] < 6'd6) begin
+        if (full == 0) $display("first cell dropped for a full queue: %0d, port %0d, VCN %0d, arrival %0d", id,
+                                cell_port[id], cell_header[id][17:12], cell_arrival[id]);
+        full++;
+      end
+    end
+    $display("backlog cut: cells taken or cut per input %0d %0d %0d %0d %0d %0d %0d %0d", taken[0], taken[1], taken[2],
+             taken[3], taken[4], taken[5], taken[6], taken[7]);
+    if (full != 0) fail($sformatf("%0d cells were dropped for a full queue before the shared outputs", full));
+  endtask
+
   function automatic void report_summary();
     int fates [12];
     int copies;
@@ -2419,6 +2903,13 @@ module merestone_xbar_tb;
       "axi_reset": run_axi_reset();
       "table_group": run_table_group();
       "far_slot": run_far_slot();
+      "stuck_start": begin
+        watchdog_cycles = 100000;
+        run_stuck_start();
+      end
+      "backlog_cut": run_backlog_cut();
+      "scan_hold": run_scan_hold();
+      "short_reset": run_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
