@@ -523,4 +523,4 @@ Scan
 ``scan_in`` is unused. The layout adds eight scan chains from ``scan_in[k]`` to
 ``scan_out[k]``, shifted at 20 MHz with ``scan_en`` at 1. Every register is in
 a chain except the two bypass stages, which hold while ``scan_en`` is 1 (see
-Bypass).
+Bypass), and the two registers that carry the core reset to them.

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 # starting utilization
 # flops are counted at the size of their scan twins, which replace them right after the floorplan,
-# all but the bypass stages
+# all but the bypass stages and their reset pipeline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -47,9 +47,12 @@ proc fed_by {net source} {
     return 0
 }
 
-# the bypass stages hold through shift by their own enable and stay out of the chains
+# the bypass stages hold through shift by their own enable and stay out of the chains. Their reset
+# pipeline stays out as well, so that it still follows rst_n when shift ends and no shifted-in
+# value clears the held stages
 proc held_in_scan {inst} {
-    return [string match u_bypass.* [$inst getName]]
+    set name [$inst getName]
+    return [expr {[string match u_bypass.* $name] || [string match u_reset_bypass.* $name]}]
 }
 
 # scan swap
@@ -126,7 +129,7 @@ proc swap_scan_flops {} {
             lappend left "[$inst getName] ([$master getName])"
         }
     }
-    puts "scan: $swapped flops swapped, $held bypass flops left out, $rewired clock gates moved to scan_en"
+    puts "scan: $swapped flops swapped, $held bypass and bypass reset flops left out, $rewired clock gates moved to scan_en"
     if {[llength $left]} {
         error "registers without a scan twin: [join [lrange $left 0 9] {, }]"
     }

@@ -10,6 +10,7 @@ from simcheck_common import (apply_case, delayed_netlist, fail, model_files, req
 
 PERIOD = 50
 BYPASS_WORD = 0x5A3C96E1
+BYPASS_AFTER = 0x0F1E2D3C
 BYPASS_LOAD_CYCLES = 6
 RESET_FIRST = 100
 RESET_CYCLES = 8
@@ -106,9 +107,19 @@ module tb;
       #15 clk = 1; axi_clk = 1;
       #25 clk = 0; axi_clk = 0;
     end
+
+    // capture again: the held word leaves first, then bypass_in two cycles late
+    scan_en = 0;
+    rst_n = 1;
+    bypass_in = {{4{{32'h{BYPASS_AFTER:08x}}}}};
+    for (cycle = 0; cycle < 3; cycle = cycle + 1) begin
+      #25 clk = 1; axi_clk = 1;
+      #25 clk = 0; axi_clk = 0;
+      $fwrite(bypass, "%h\\n", bypass_out);
+    end
     $fclose(out);
     $fclose(bypass);
-    $display("shift done after %0d cycles", cycle);
+    $display("shift done after %0d cycles", {cycles});
     $finish;
   end
 endmodule
@@ -203,9 +214,16 @@ def main():
     bypass_path = os.path.join(folder, "bypass_out.txt")
     require_file(bypass_path, "bypass output dump")
     held = f"{BYPASS_WORD:08x}" * 4
+    after = f"{BYPASS_AFTER:08x}" * 4
     bypass_rows = open(bypass_path).read().split()
-    if len(bypass_rows) != cycles:
-        fail(f"{bypass_path}: expected {cycles} rows")
+    if len(bypass_rows) != cycles + 3:
+        fail(f"{bypass_path}: expected {cycles + 3} rows")
+    bypass_rows, release_rows = bypass_rows[:cycles], [row.lower() for row in bypass_rows[cycles:]]
+    if release_rows != [held, after, after]:
+        failed = True
+        print(f"bypass_out: after scan_en falls {release_rows}, expected {[held, after, after]}")
+    else:
+        print("bypass_out: after scan_en falls, the held word and then bypass_in two cycles late")
     changed = [cycle for cycle, row in enumerate(bypass_rows) if row.lower() != held]
     if changed:
         failed = True
