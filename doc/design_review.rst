@@ -1,10 +1,10 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who had no
-part in it and had only the requirements and the plan. Each finding below was
-shown with a failing case, and the plan carries its fix. The last column names
-the test or run that covers it. Results of the runs are in runs/.
+Each finding below was raised against the implementation plan with a failing
+case, and the plan or the design carries its fix. Findings R1 to R15 came before
+design work and R16 to R20 once the design was built. The last column names the
+test or run that covers it. Results of the runs are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,63 @@ the test or run that covers it. Results of the runs are in runs/.
      - Sign-off slack at every corner. Hold at the SRAM pins after the tree in
        the run record.
 
+   * - R16
+     - high
+     - A port whose deframer holds valid and start at 1 with zero data (a good
+       header, since the CRC-8 of zero bytes is 0) asks for a lookup in every
+       cycle at the top fixed priority. The other three ports of its table
+       group are never served, take its entry at their fixed cycle, and table
+       accesses wait for ever.
+     - Already built: a start is accepted only 16 cycles or more after the
+       previous accepted start, only an accepted start asks for a lookup, and
+       each port takes the entry on its own valid. A rejected start is counted
+       in ``DROP_TRUNCATED``.
+     - Bench run ``stuck_start``: port 0 with start held at 1 and zero data,
+       the other ports in traffic, table and register accesses bounded.
+   * - R17
+     - high
+     - A truncated cell whose descriptor still waits in its class FIFO behind
+       a full window is not found by a removal from the window alone. It later
+       claims its outputs and is sent with old SRAM contents under a new header
+       check.
+     - Already built: the cancel names the input's youngest cell and removes it
+       from the tail of its class FIFO, the window, a pop or a claim in the same
+       cycle, and the ring's bookings, and its cell slot returns to the free
+       stack.
+     - Bench run ``backlog_cut``: truncation by a missing word and by an
+       early start while the window of its class is full, and of lone cells.
+   * - R18
+     - medium
+     - The SDC created both clocks at their ports with edges aligned and only
+       the common 0.05 ns of hold uncertainty. A skew of 0.30 ns between the
+       ports, which block sign-off never sees, fails a crossing that closed with
+       zero hold slack by 0.25 ns.
+     - The interface specification bounds the skew between the clock ports at
+       0.30 ns either way, and both modes add it to the setup and hold
+       uncertainty between ``clk`` and ``axi_clk``.
+     - Sign-off slack in both modes at every corner.
+   * - R19
+     - high
+     - The bypass stages were scan flops in the chains, so every shift clock
+       drove test patterns onto the downlink framers' bus. The planned scan
+       simulation checked only that the chains shift.
+     - Both stages update only while ``scan_en`` is 0, a reset included, and
+       are left out of the chains with their reset pipeline.
+     - Scan shift simulation: ``bypass_out`` must hold a loaded word through
+       the shift with ``bypass_in`` changing and a reset pulse, and follow
+       ``bypass_in`` once ``scan_en`` falls. Bench run ``scan_hold``.
+   * - R20
+     - high
+     - A core reset one ``clk`` cycle long, between two ``axi_clk`` edges, is
+       never sampled by the AXI slave, so a transfer accepted before it is not
+       answered with SLVERR.
+     - ``core_ready`` is held low one cycle past the core reset, so every core
+       reset meets an ``axi_clk`` edge. The specification drops the minimum
+       reset width.
+     - Bench run ``short_reset``: one-cycle core resets in both ``axi_clk``
+       phases with a register read, a counter write or a table read waiting,
+       and one-cycle AXI resets.
+
 Results
 -------
 
@@ -221,3 +278,32 @@ Results
        Worst SRAM input hold +0.189 ns (slow) and +0.099 ns (fast). Hold slack
        at every corner 0.065 ns or more.
      - runs/route_1.rst, run full2
+   * - R16
+     - Port 0 stuck for about 4,400 slots. Every cell of the other ports leaves
+       on its own entry, table accesses are answered within 20 cycles (bound
+       24) and register accesses within 14 (bound 16). ``DROP_TRUNCATED``
+       counts one a cycle and saturates.
+     - bench ``stuck_start``
+   * - R17
+     - Cells cut behind a full window with 5 to 10 cells ahead, and lone cells,
+       never leave and are counted. Over 1,000 cells pass through the 64 cell
+       slots of each input. A cancel that meets the pop of its cell from the
+       queue is now caught as a mutant.
+     - bench ``backlog_cut``, sign-off mutants
+   * - R18
+     - With the skew in the uncertainty, the worst path between the clocks has
+       +0.100 ns of hold slack at the fast corner and +1.813 ns of setup slack
+       at the slow one.
+     - run full3, run clean-2
+   * - R19
+     - ``bypass_out`` holds through the shift and gives the held word, then
+       ``bypass_in`` two cycles late, once ``scan_en`` falls. The check failed
+       on the full2 layout (bypass flops in a chain) and on the full3 layout
+       (their reset pipeline in a chain). ``scan_hold`` failed on the RTL
+       before the hold.
+     - scan shift simulation, bench ``scan_hold``
+   * - R20
+     - Before the fix, the three trials with the reset between ``axi_clk``
+       edges were answered OKAY or after the sweep. After it, every trial gets
+       SLVERR within its bound.
+     - bench ``short_reset``

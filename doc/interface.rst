@@ -312,8 +312,12 @@ Guarantees:
   rate, 8 x 456 bits per 137.17 ns (26.59 Gbit/s).
 
 When several inputs want one output in one slot, the order in which they get it
-is free. Class 0 is claimed before class 1 within an input. No input is favoured
-for long, because the ring's starting stop moves by one each slot.
+is free. Class 0 is claimed before class 1 within an input. The ring's starting
+stop moves by one each slot, so every input comes first once in eight slots and
+none waits for ever. Shares are not equal. When the starting stop is at an input
+that does not want the output, the next input in ring order that wants it comes
+first. With inputs 0 to 3 contending for one output, input 0 thus comes first
+in five slots of eight.
 
 Egress
 ------

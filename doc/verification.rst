@@ -230,8 +230,9 @@ Weaknesses
   stages is in a scan chain, so after a shift it can hold 0 and clear both
   stages in the first cycles after ``scan_en`` falls. ``bypass_out`` would then
   not follow ``bypass_in`` two cycles later, as the specification states.
-* Fairness between inputs ("no input is favoured for long") is not checked.
-  Under sustained contention the ring serves inputs in ring order. In the
+* Fairness between inputs is not checked, and shares are unequal, as the
+  specification now states. Under sustained contention the ring serves inputs
+  in ring order. In the
   rounds of ``backlog_cut``, inputs 0 to 3 sharing output 0 wait 120, 273, 374
   and 447 cycles on average, and of two neighbouring inputs on one output the
   upper one holds the whole backlog.
