@@ -157,16 +157,19 @@ for {set round 0} {$round < 10} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+# delay buffers can only lengthen a branch, so a short lead stays. Down to 0.55 ns it is accepted: the worst
+# SRAM input needs 1.05 ns of hold against 0.42 ns of clock to output, and hold repair adds the last 0.08 ns
+set lead_floor 0.55
 set missed {}
 dict for {inst end} $sram_ends {
     set lead [sram_lead $inst [dict get $sram_feeders $inst] slow]
     puts [format "cts: %s is clocked %.3f ns ahead of its registers" [$inst getName] $lead]
-    if {abs($lead - $sram_lead) > 0.1} {
+    if {$lead < $lead_floor || $lead > $sram_lead + 0.1} {
         lappend missed "[$inst getName] ([format %.3f $lead] ns)"
     }
 }
 if {[llength $missed]} {
-    error "SRAMs clocked too far from $sram_lead ns ahead: [join $missed {, }]"
+    error "SRAMs clocked outside $lead_floor to [expr {$sram_lead + 0.1}] ns ahead: [join $missed {, }]"
 }
 foreach inst [$block getInsts] {
     if {[string match sram_clock_* [$inst getName]]} {
