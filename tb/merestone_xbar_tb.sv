@@ -794,6 +794,10 @@ module merestone_xbar_tb;
           if (phase_stale && k >= reset_low + 6) begin
             slot_phase = ((k - 7) % 16 + 16) % 16;
             phase_stale = 1'b0;
+          end else if (slot_phase < 0) begin
+            // a cell this close to a reset is on the old grid, which no earlier cell has shown, so it sets that grid
+            // and the new one is still learned after the reset
+            slot_phase = ((k - 7) % 16 + 16) % 16;
           end else if (((k - 7 - slot_phase) % 16 + 16) % 16 != 0) begin
             fail($sformatf("output %0d starts a cell in cycle %0d, off the slot grid (phase %0d)", o, k, slot_phase));
           end
