@@ -1555,6 +1555,7 @@ module merestone_xbar_tb;
     rst_n = 1'b0;
     reset_low = cycle_now;
     reset_high = NEVER;
+    if (verbose) $display("cycle %0d: rst_n low", cycle_now);
     model_core_reset();
   endtask
 
@@ -1674,9 +1675,18 @@ module merestone_xbar_tb;
   task automatic drain(int limit_cycles);
     int deadline;
     int shown;
+    bit sending;
     wait_until(plan_last + 1);
     deadline = cycle_now + limit_cycles;
-    while (cycle_now < deadline && (must_outstanding != 0 || cycle_now - last_egress_cycle < 96)) wait_cycles(4);
+
+    // past the limit the wait goes on only while cells are owed and some output still sends, because an
+    // oversubscribed output clears its backlog at one cell per slot and no latency bound applies under contention
+    forever begin
+      sending = cycle_now - last_egress_cycle < 96;
+      if (cycle_now < deadline && must_outstanding == 0 && !sending) break;
+      if (cycle_now >= deadline && (must_outstanding == 0 || !sending)) break;
+      wait_cycles(4);
+    end
     if (must_outstanding != 0) begin
       shown = 0;
       for (int id = 1; id <= cell_count && shown < 6; id++)
