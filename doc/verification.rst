@@ -138,6 +138,45 @@ reset falls between ``axi_clk`` edges. The register read and the counter write
 were answered OKAY, and the table read was answered after the sweep, 243
 cycles past its bound. The trials on an ``axi_clk`` edge passed.
 
+``short_reset`` then failed in the gate-level simulation on both netlists,
+each time through a fault of the bench. On the final netlist (seed 1 and all
+ones) the first cell to leave the switch started in cycle 1066, the cycle in
+which ``rst_n`` was driven low for the first trial. The bench compared it with
+slot phase -1, because no earlier cell had set the grid. Such a cell now sets
+the old grid, and the new grid is learned after the reset as before. On the
+synthesized netlist (seed 2) the random multicast kept output 5 busy in every
+slot from cycle 14,839 to 18,887, and class 1 cells of port 1 waited behind
+class 0 for up to 3,136 cycles. The nearest core reset was driven 1,834 cycles
+before the first of these cells arrived, and none came after it. The drain gave
+up 2,000 cycles after it started, while these cells were still leaving, and
+reported six of them missing. The drain now waits past its limit while any
+output still sends, and reports a cell missing only after every output has
+been idle for 96 cycles. On a copy of the bench that expects one more copy of
+cell 1414 than its bitmap gives, the RTL run of ``short_reset`` failed with
+"reached outputs 26 of 27" as it should.
+
+The results after the change come from the gate-level simulation of sign-off
+for the final netlist. The synthesized netlist was run with the same commands
+on a bench rebuilt from the changed testbench, all twelve runs from all four
+starts, because the sign-off run of the branch had no synthesized netlist to
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and start
+     - Before
+     - After
+   * - synthesized, seed 2
+     - 6 errors, cells 1484 to 1497 "reached outputs 00"
+     - pass
+   * - final, seed 1 and all ones
+     - 4 errors, "off the slot grid (phase -1)" in cycle 1066
+     - pass
+   * - synthesized and final, the other starts
+     - pass
+     - pass
+
 The RTL assertions ``read_after_write`` (R1), ``booking_read_whole`` (R2),
 ``token_every_eight`` (R9), ``output_booked_once`` and ``lane_booked_once`` were
 each seen to fire on a deliberately broken copy of the RTL.
@@ -236,6 +275,10 @@ Weaknesses
   rounds of ``backlog_cut``, inputs 0 to 3 sharing output 0 wait 120, 273, 374
   and 447 cycles on average, and of two neighbouring inputs on one output the
   upper one holds the whole backlog.
+* No latency bound is checked under contention, since the specification gives
+  none. A cell held back while other cells keep leaving is reported missing
+  only once every output has been idle for 96 cycles after the drain limit,
+  and the watchdog ends a run that never drains.
 * A count that meets the clear of another counter of the same port in the same
   cycle is lost. The specification allows this only for events between the
   handshake and the response.
