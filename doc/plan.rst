@@ -275,12 +275,16 @@ Clocks, resets and modes
 ``clk`` and ``axi_clk`` enter on their own ports and are timed together, so
 every path between them is held to one core period and there is no
 asynchronous crossing. The AXI tree is balanced to the core tree's insertion
-delay at the crossing registers.
+delay at the crossing registers. The chip may skew the two ports by up to
+0.30 ns either way, which the block cannot see, so both modes add 0.30 ns to the
+setup and hold uncertainty between the two clocks (0.56 ns and 0.35 ns).
 
 Both resets are synchronous and active low, sampled as data and spread by a
 two-stage register pipeline in each region. No flop uses an asynchronous reset
 pin. Every clock-gate enable includes the local reset, so gated registers are
-cleared too.
+cleared too. A single cycle of reset clears every unit. The AXI slave, which
+samples the core's reset state only on ``axi_clk`` edges, sees it held one
+cycle longer, so that a one-cycle core reset always meets one of its edges.
 
 .. list-table::
    :header-rows: 1
@@ -426,4 +430,6 @@ Every flop becomes a scan flop after the floorplan. Eight chains, balanced to
 within one flop, are stitched by location after a first global placement. A
 chain changes clock domain at most once, behind a lockup latch, and no chain
 ends on the first stage of a register pipeline that feeds another domain. The
-bypass stages are scan flops like any other.
+bypass stages are the exception: they hold their data while ``scan_en`` is 1,
+so that the downlink framers see no test patterns, and they stay out of the
+chains with the two registers of their reset pipeline.

@@ -90,7 +90,7 @@ Runs
        0 counts one per cycle, is read while it counts, is cleared and then
        saturates at 0xFFFF. After a second clear it counts exactly again, and
        port 0 carries cells with exact latency.
-     - R1
+     - R1, R16
    * - ``backlog_cut``
      - Four inputs send class 0 cells to one output at one cell per slot, so
        each holds a full window with cells queued behind it when cells are cut
@@ -103,7 +103,7 @@ Runs
        cut length and phase move each cancel through the claim period, which
        brings cancels into the cycle in which the cell leaves the queue. Pairs
        of inputs finally fill their queues to 64.
-     - R5
+     - R5, R17
    * - ``scan_hold``
      - ``scan_en`` at 1 for 40, 64 and 12 cycles while ``bypass_in`` changes
        every cycle, with a one-cycle core reset inside the last two windows.
@@ -111,7 +111,7 @@ Runs
        after ``scan_en`` falls and follows ``bypass_in`` two cycles late from
        then on. Nothing else is judged from the first window until a full core
        and AXI reset, after which cells, counters and registers are checked.
-     -
+     - R19
    * - ``short_reset``
      - ``rst_n`` low for one cycle in mid-traffic while a register read, a
        counter write or a table read waits for its answer, once on an
@@ -122,7 +122,7 @@ Runs
        write response for good. A ``QUEUE_LIMIT`` write and a table write just
        before it give either value. An access follows in the first cycle after
        each reset, and switching, counters and tables carry on.
-     - R3, R11
+     - R3, R11, R20
 
 A transfer waiting at a one-cycle core reset must be answered within its own
 bound from the handshake (16 cycles for a register, 24 for a table), or within
@@ -265,16 +265,17 @@ Weaknesses
   waiting transfer (no other handshake before its answer) and the read offered
   during the pulse. After a one-cycle AXI reset the bench checks that responses
   are dropped, not that the ready signals wait for the core side.
-* ``scan_hold`` has not been run on a netlist. The reset pipeline of the bypass
-  stages is in a scan chain, so after a shift it can hold 0 and clear both
-  stages in the first cycles after ``scan_en`` falls. ``bypass_out`` would then
-  not follow ``bypass_in`` two cycles later, as the specification states.
+* On the layout of run full3 the reset pipeline of the bypass stages was in a
+  scan chain. Sign-off's gate-level runs of ``scan_hold`` on that final
+  netlist failed from every start ("bypass_out 0000...0000 after scan_en fell,
+  expected the held first stage"), because the shifted-in zeros held the stages
+  in reset. The pipeline is now out of the chains, and the scan shift
+  simulation checks the same release.
 * Fairness between inputs is not checked, and shares are unequal, as the
   specification now states. Under sustained contention the ring serves inputs
-  in ring order. In the
-  rounds of ``backlog_cut``, inputs 0 to 3 sharing output 0 wait 120, 273, 374
-  and 447 cycles on average, and of two neighbouring inputs on one output the
-  upper one holds the whole backlog.
+  in ring order. In the rounds of ``backlog_cut``, inputs 0 to 3 sharing
+  output 0 wait 120, 273, 374 and 447 cycles on average, and of two
+  neighbouring inputs on one output the upper one holds the whole backlog.
 * No latency bound is checked under contention, since the specification gives
   none. A cell held back while other cells keep leaving is reported missing
   only once every output has been idle for 96 cycles after the drain limit,
