@@ -292,9 +292,10 @@ Results
      - bench ``backlog_cut``, sign-off mutants
    * - R18
      - With the skew in the uncertainty, the worst path between the clocks has
-       +0.100 ns of hold slack at the fast corner and +1.813 ns of setup slack
-       at the slow one.
-     - run full3, run clean-2
+       +0.124 ns of hold slack at the fast corner (into the scan lockup latch,
+       +0.135 ns between registers) and +1.570 ns of setup slack at the slow
+       one.
+     - run clean-2 (run full3: +0.100 ns and +1.813 ns)
    * - R19
      - ``bypass_out`` holds through the shift and gives the held word, then
        ``bypass_in`` two cycles late, once ``scan_en`` falls. The check failed

@@ -95,9 +95,9 @@ eight chains run from ``scan_in[k]`` to ``scan_out[k]``, 2,124 or 2,125 flops
 each, 16,997 in all. The 256 bypass flops are in no chain and hold their values
 while ``scan_en`` is 1, so the downlink framers see a constant bus during test.
 The two registers of their reset pipeline are in no chain either, so that they
-follow ``rst_n`` through the shift. Chain 7 passes from the ``axi_clk`` registers to the ``clk`` registers
-behind one lockup latch. The scan script writes their order to
-build/flow/3_place.chains.
+follow ``rst_n`` through the shift. Chains 6 and 7 each start on ``axi_clk``
+registers (15 and 60 of them) and pass to the ``clk`` registers behind a lockup
+latch. The scan script writes the order to build/flow/3_place.chains.
 
 Power
 -----

@@ -8,3 +8,4 @@ route-1,routed and filled,4,60538,62948,1.050,0,0.072,0,0,55.56% after routing,r
 full2,whole sign-off,4,60528,62938,1.204,0,0.065,0,0,die 5.5523 mm2; utilisation 55.56% after routing,signoff_full2.rst
 clean-1,make signoff from a clean checkout (SIGNOFF PASS),4,60528,62938,1.204,0,0.065,0,0,die 5.5523 mm2; utilisation 55.56% after routing,signoff_clean.rst
 full3,whole sign-off (skew budget in the SDC; bypass hold; reset stretch),4,61078,63435,1.162,0,0.057,0,0,die 5.5513 mm2; utilisation 55.76% after routing,signoff_full3.rst
+clean-2,make signoff from a clean checkout (SIGNOFF PASS),4,61078,63435,1.167,0,0.073,0,0,die 5.5513 mm2; utilisation 55.70% after routing,signoff_clean2.rst
