@@ -3,7 +3,7 @@ package merestone_pkg;
   // switch size
   localparam int PORTS = 8;
   localparam int CLASSES = 2;
-  localparam int CHECKING_DEPTH = 4;
+  localparam int CHECKING_DEPTH = 2;
 
   // cell and slot
   localparam int WORD_BITS = 32;

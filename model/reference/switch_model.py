@@ -112,7 +112,7 @@ class Result:
 
 
 class Switch:
-    def __init__(self, depth=4, limits=(32, 32), older_rule=True, later_rule=True,
+    def __init__(self, depth=2, limits=(32, 32), older_rule=True, later_rule=True,
                  rotate_start=True, youngest_first=False, latest_slot_first=False,
                  future_slots=FUTURE_SLOTS):
         self.depth = depth
