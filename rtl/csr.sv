@@ -230,8 +230,9 @@ module csr import merestone_pkg::*; (
 
   // counters
   // every counter has its own clock gate, which stays closed once the counter is full.
-  // the five cell outcomes of a port never count in the same cycle, so they share one adder;
-  // an outcome that meets a clear of its port is lost, which the clear allows
+  // the five cell outcomes of a port never count in the same cycle, so they share one adder.
+  // a clear touches only the addressed counter: an outcome of another counter of the port
+  // in the same cycle still takes the adder's sum
   for (genvar n = 0; n < PORTS; n++) begin : g_port
     logic [15:0] selected;
     logic [15:0] cell_next;
@@ -257,7 +258,7 @@ module csr import merestone_pkg::*; (
       endcase
     end
 
-    assign cell_next = (port_clear | !reset_n) ? 16'd0 : selected + 16'd1;
+    assign cell_next = selected + 16'd1;
 
     for (genvar k = 0; k < OUTCOME_DROP_TRUNCATED; k++) begin : g_outcome
       logic clear;
@@ -266,7 +267,7 @@ module csr import merestone_pkg::*; (
       logic [15:0] count;
 
       assign clear = port_clear & (counter_kind == 3'(k));
-      assign enable = !reset_n | clear | (cell_counted[n] & (cell_outcome[n] == cell_outcome_t'(k)) & !(&selected) & !port_clear);
+      assign enable = !reset_n | clear | (cell_counted[n] & (cell_outcome[n] == cell_outcome_t'(k)) & !(&selected));
 
       clock_gate u_gate (
         .clk(clk),
@@ -276,7 +277,11 @@ module csr import merestone_pkg::*; (
       );
 
       always_ff @(posedge counter_clock) begin
-        count <= cell_next;
+        if (!reset_n || clear) begin
+          count <= 16'd0;
+        end else begin
+          count <= cell_next;
+        end
       end
 
       assign counter[n][k] = count;
