@@ -295,7 +295,7 @@ Cells are scheduled slot by slot. In each slot an input sends at most one cell,
 to any set of outputs, and an output receives at most one cell. A multicast cell
 can be sent in several slots, each time to a part of its bitmap, until every
 output of the bitmap has received one copy. The scheduler considers the oldest
-``CHECKING_DEPTH`` cells of each class of each input (4 in this design).
+``CHECKING_DEPTH`` cells of each class of each input (2 in this design).
 
 Guarantees:
 
@@ -318,6 +318,12 @@ none waits for ever. Shares are not equal. When the starting stop is at an input
 that does not want the output, the next input in ring order that wants it comes
 first. With inputs 0 to 3 contending for one output, input 0 thus comes first
 in five slots of eight.
+
+The rotation bounds the wait of a contending input. While an input has cells
+waiting for an output, all of one class and none of them wanting another
+output, the output carries a cell of that input in at least one of every eight
+consecutive slots, once eight slots have passed since the oldest of those
+cells arrived complete.
 
 Egress
 ------
@@ -478,7 +484,9 @@ Meeting cases
   cells in between, either entry may be used.
 * Counter clear and increment: events in the cycles between the write handshake
   and the write response may or may not be counted. Every event after the
-  response is counted.
+  response is counted. A clear sets only the addressed counter to 0. An event
+  of another counter of the same port is counted, in whatever cycle it meets
+  the clear.
 * Read of a counter that is counting: the value before or after the event may be
   returned.
 * Table access during the table sweep: the access is held until the sweep has
