@@ -70,5 +70,3 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-[decks]
-extra_rules = false
