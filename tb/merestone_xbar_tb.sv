@@ -2883,6 +2883,229 @@ module merestone_xbar_tb;
     if (full != 0) fail($sformatf("%0d cells were dropped for a full queue before the shared outputs", full));
   endtask
 
+  // contention: adjacent inputs send one class to one output, and each input must get the output
+  // at least once in every eight slots once its oldest waiting cell is eight slots old
+  localparam int WAIT_SLOTS = 8;
+  localparam int WATCHED_MAX = 64;
+
+  logic [7:0] watched_inputs [8];
+  bit watched_start [8];
+  int watched_due_slots [8];
+  int watched_cells [8][WATCHED_MAX];
+  int watched_count [8];
+  int watched_next [8];
+  int watched_since [8];
+  int watched_gap [8];
+  int watched_gap_worst [8];
+  int watched_got [8];
+  int watched_wait_sum [8];
+  int watched_wait_worst [8];
+
+  function automatic void watch_reset(int o, logic [7:0] inputs);
+    watched_inputs[o] = inputs;
+    watched_start[o] = 1'b0;
+    watched_due_slots[o] = 0;
+    for (int p = 0; p < 8; p++) begin
+      if (!inputs[p]) continue;
+      watched_count[p] = 0;
+      watched_next[p] = 0;
+      watched_since[p] = NEVER;
+      watched_gap[p] = 0;
+      watched_gap_worst[p] = 0;
+      watched_got[p] = 0;
+      watched_wait_sum[p] = 0;
+      watched_wait_worst[p] = 0;
+    end
+  endfunction
+
+  function automatic int watched_head(int p);
+    if (watched_next[p] >= watched_count[p]) return 0;
+    return watched_cells[p][watched_next[p]];
+  endfunction
+
+  // a cell has arrived complete 14 cycles after its first word, and its first claimable slot is the
+  // one it takes with no contention
+  function automatic bit arrived_complete(int id, int t);
+    return id != 0 && cell_arrival[id] >= 0 && cell_arrival[id] + 14 <= t;
+  endfunction
+
+  function automatic bit past_first_slot(int id, int t);
+    return id != 0 && cell_arrival[id] >= 0 && first_boundary(cell_arrival[id]) + 7 <= t;
+  endfunction
+
+  // slot t of output o, judged from word 1 of the cell that starts in it
+  function automatic void judge_slot(int o, int t, bit started, logic [31:0] word);
+    int id;
+    int carried;
+    int head;
+    int wait_cycles_now;
+    bit all_due;
+    carried = -1;
+    all_due = 1'b1;
+    if (started) begin
+      id = int'(word[23:0]);
+      if (id < 1 || id > cell_count || !watched_inputs[o][cell_port[id]]) begin
+        fail($sformatf("output %0d carries cell %0d in slot %0d, which no contending input sent", o, id, t));
+      end else if (watched_head(cell_port[id]) != id) begin
+        fail($sformatf("output %0d carries cell %0d of input %0d in slot %0d, expected cell %0d next", o, id,
+                       cell_port[id], t, watched_head(cell_port[id])));
+      end else begin
+        carried = cell_port[id];
+      end
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      if (!watched_inputs[o][p]) continue;
+      head = watched_head(p);
+      if (!past_first_slot(head, t)) all_due = 1'b0;
+      else if (!started)
+        fail($sformatf("output %0d idle in slot %0d while cell %0d of input %0d waits past its first slot", o, t, head, p));
+
+      if (!arrived_complete(head, t)) begin
+        watched_since[p] = NEVER;
+        watched_gap[p] = 0;
+      end else if (watched_since[p] == NEVER) begin
+        watched_since[p] = cell_arrival[head] + 14;
+      end
+
+      if (p == carried) begin
+        wait_cycles_now = t - (cell_arrival[head] + 14);
+        watched_wait_sum[p] += wait_cycles_now;
+        if (wait_cycles_now > watched_wait_worst[p]) watched_wait_worst[p] = wait_cycles_now;
+        watched_gap[p] = 0;
+        watched_next[p]++;
+        if (!arrived_complete(watched_head(p), t)) watched_since[p] = NEVER;
+      end else if (watched_since[p] != NEVER && t >= watched_since[p] + WAIT_SLOTS * SLOT_CYCLES) begin
+        watched_gap[p]++;
+        if (watched_gap[p] > watched_gap_worst[p]) watched_gap_worst[p] = watched_gap[p];
+        if (watched_gap[p] == WAIT_SLOTS)
+          fail($sformatf("output %0d carried no cell of input %0d in the %0d slots up to slot %0d, while its cells wait since cycle %0d",
+                         o, p, WAIT_SLOTS, t, watched_since[p]));
+      end
+    end
+
+    if (all_due) begin
+      watched_due_slots[o]++;
+      if (carried >= 0) watched_got[carried]++;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (slot_phase >= 0)
+      for (int o = 0; o < 8; o++) begin
+        if (watched_inputs[o] == 0) continue;
+        if (((cycle_now - 8 - slot_phase) % 16 + 16) % 16 == 0)
+          judge_slot(o, cycle_now - 1, watched_start[o], egress_data[32*o +: 32]);
+        watched_start[o] = egress_valid[o] === 1'b1 && egress_start[o] === 1'b1;
+      end
+  end
+
+  function automatic void watch_report(int round, int traffic_class, int o);
+    int due;
+    due = watched_due_slots[o];
+    for (int p = 0; p < 8; p++) begin
+      if (!watched_inputs[o][p]) continue;
+      if (watched_next[p] != watched_count[p])
+        fail($sformatf("input %0d delivered %0d of its %0d cells to output %0d", p, watched_next[p], watched_count[p], o));
+      for (int i = 0; i < watched_count[p]; i++)
+        if (cell_fate[watched_cells[p][i]] != F_TAKEN)
+          fail($sformatf("cell %0d of input %0d was not taken into the queue (fate %0d)", watched_cells[p][i], p,
+                         cell_fate[watched_cells[p][i]]));
+      $display("contention round %0d class %0d output %0d input %0d: share %0d of %0d slots (%0.3f), wait mean %0.1f longest %0.1f slots, longest gap %0d slots",
+               round, traffic_class, o, p, watched_got[p], due, (due == 0) ? 0.0 : real'(watched_got[p]) / real'(due),
+               real'(watched_wait_sum[p]) / real'(16 * ((watched_count[p] == 0) ? 1 : watched_count[p])),
+               real'(watched_wait_worst[p]) / 16.0, watched_gap_worst[p]);
+    end
+    if (due < 4 * WAIT_SLOTS) fail($sformatf("output %0d saw only %0d slots in which every contending input waited", o, due));
+    watched_inputs[o] = '0;
+  endfunction
+
+  function automatic logic [7:0] adjacent_inputs(int first, int size);
+    logic [7:0] inputs;
+    inputs = '0;
+    for (int i = 0; i < size; i++) inputs[(first + i) % 8] = 1'b1;
+    return inputs;
+  endfunction
+
+  // two groups of adjacent inputs, each on its own output, with the other inputs sending the
+  // other class to free outputs at exact latency
+  task automatic contention_round(int round, int traffic_class, int size, int first_a, int output_a, int first_b,
+                                  int output_b, int cells);
+    logic [7:0] inputs_a;
+    logic [7:0] inputs_b;
+    logic [7:0] taken_outputs;
+    int target [8];
+    int free_output;
+    int vcn;
+    int first;
+    int id;
+
+    inputs_a = adjacent_inputs(first_a, size);
+    inputs_b = adjacent_inputs(first_b, size);
+    taken_outputs = 8'(1 << output_a) | 8'(1 << output_b);
+    vcn = 40 + round;
+    for (int p = 0; p < 8; p++) begin
+      if (inputs_a[p]) target[p] = output_a;
+      else if (inputs_b[p]) target[p] = output_b;
+      else begin
+        free_output = (p + 1) % 8;
+        while (taken_outputs[free_output]) free_output = (free_output + 1) % 8;
+        taken_outputs[free_output] = 1'b1;
+        target[p] = free_output;
+      end
+      table_write(p, vcn, make_entry(1'b1, 1'(traffic_class ^ int'(!(inputs_a[p] || inputs_b[p]))), 8'(1 << target[p]),
+                                     6'($urandom)));
+    end
+    watch_reset(output_a, inputs_a);
+    watch_reset(output_b, inputs_b);
+
+    first = cycle_now + 8;
+    for (int s = 0; s < cells; s++)
+      for (int p = 0; p < 8; p++) begin
+        if ((inputs_a[p] || inputs_b[p]) && watched_count[p] < WATCHED_MAX) begin
+          id = send(p, first + 16 * s + (5 * p + 7 * round) % 16, vcn);
+          watched_cells[p][watched_count[p]] = id;
+          watched_count[p]++;
+        end else if (inputs_a[p] || inputs_b[p]) begin
+          fail($sformatf("bench watches more than %0d cells of input %0d", WATCHED_MAX, p));
+        end else begin
+          void'(send_exact(p, first + 16 * s + (5 * p + 7 * round) % 16, vcn));
+        end
+      end
+    drain(3000);
+    watch_report(round, traffic_class, output_a);
+    watch_report(round, traffic_class, output_b);
+  endtask
+
+  task automatic run_contention();
+    logic [7:0] hunting;
+    int first;
+
+    wait_sweep();
+    for (int o = 0; o < 8; o++) watched_inputs[o] = '0;
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_4040);
+
+    // delineation and the slot grid, when no earlier run has set them
+    hunting = '0;
+    for (int p = 0; p < 8; p++) hunting[p] = delin_state[p] != SYNC;
+    if (hunting != 0) begin
+      first = acquire(hunting, 39, cycle_now + 8);
+      wait_until(first);
+    end
+    if (phase_stale) begin
+      table_write(0, 39, make_entry(1'b1, 1'b0, 8'h01, 6'($urandom)));
+      void'(send(0, cycle_now + 8, 39));
+      drain(500);
+    end
+
+    // pairs, then fours, in class 0 and then in class 1
+    contention_round(1, 0, 2, 7, 2, 3, 6, 40);
+    contention_round(2, 0, 4, 0, 0, 4, 5, 32);
+    contention_round(3, 1, 2, 0, 4, 5, 1, 40);
+    contention_round(4, 1, 4, 6, 3, 2, 7, 32);
+    check_counters(1'b0);
+  endtask
+
   function automatic void report_summary();
     int fates [12];
     int copies;
@@ -2924,8 +3147,17 @@ module merestone_xbar_tb;
       "backlog_cut": run_backlog_cut();
       "scan_hold": run_scan_hold();
       "short_reset": run_short_reset();
+      "contention": run_contention();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // sign-off allows twelve runs, so one run may carry a second after it
+    if ($value$plusargs("then=%s", test_name))
+      case (test_name)
+        "contention": run_contention();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
     wait_cycles(4);
     if (plan_word.num() != 0 || plan_cell.num() != 0) fail("planned ingress words were left unsent");
     report_summary();
