@@ -3121,7 +3121,18 @@ module merestone_xbar_tb;
 
   initial begin
     int seed;
+    string follow_name;
     void'($value$plusargs("test=%s", test_name));
+
+    // sign-off allows twelve runs, so a run may name a second test after a plus sign
+    follow_name = "";
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name.getc(i) == "+") begin
+        follow_name = test_name.substr(i + 1, test_name.len() - 1);
+        test_name = test_name.substr(0, i - 1);
+        break;
+      end
+
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (header_check(24'h5A42B7) != 8'hDE || egress_header(32'h5A42B7DE, 6'h15) != 32'h5A41574F)
@@ -3151,12 +3162,13 @@ module merestone_xbar_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // sign-off allows twelve runs, so one run may carry a second after it
-    if ($value$plusargs("then=%s", test_name))
+    if (follow_name != "") begin
+      test_name = follow_name;
       case (test_name)
         "contention": run_contention();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+    end
 
     wait_cycles(4);
     if (plan_word.num() != 0 || plan_cell.num() != 0) fail("planned ingress words were left unsent");
