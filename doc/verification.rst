@@ -104,6 +104,20 @@ Runs
        brings cancels into the cycle in which the cell leaves the queue. Pairs
        of inputs finally fill their queues to 64.
      - R5, R17
+   * - ``contention``
+     - Groups of two and of four adjacent inputs send unicast cells of one
+       class to one output, one cell per slot each, two groups at a time on
+       outputs of their own. In class 0, inputs 7 and 0 share output 2 while 3
+       and 4 share output 6, then 0 to 3 share output 0 while 4 to 7 share
+       output 5. In class 1, inputs 0 and 1 share output 4 while 5 and 6 share
+       output 1, then 6, 7, 0 and 1 share output 3 while 2 to 5 share output
+       7. Each input of a pair sends 40 cells and each of a four 32, at class
+       limits of 64, and no cell is dropped. Inputs outside the groups send the
+       other class to free outputs at exact latency. Every slot of a contended
+       output is judged as described under Contention. Sign-off runs it after
+       ``latency`` in one simulation (``+test=latency+contention``), because
+       it allows twelve runs.
+     - R9
    * - ``scan_hold``
      - ``scan_en`` at 1 for 40, 64 and 12 cycles while ``bypass_in`` changes
        every cycle, with a one-cycle core reset inside the last two windows.
@@ -180,6 +194,304 @@ read.
 The RTL assertions ``read_after_write`` (R1), ``booking_read_whole`` (R2),
 ``token_every_eight`` (R9), ``output_booked_once`` and ``lane_booked_once`` were
 each seen to fire on a deliberately broken copy of the RTL.
+
+Contention
+----------
+
+The specification bounds the wait of an input whose waiting cells are all of
+one class and all for one output. The ``contention`` run judges every slot of a
+contended output one cycle after it starts, from word 1 of the cell it carries
+or from the idle port. For each input of a group:
+
+* A waiting stretch starts when the oldest cell that has not yet left has
+  arrived complete (its last word, 14 cycles after the first) and lasts as
+  long as the input has a complete cell that has not started to leave.
+* From the first slot that starts 128 cycles (eight slots) after the stretch
+  began, the output must carry a cell of the input in every eight
+  consecutive slots. The bench counts the slots without one and fails at the
+  eighth.
+* A cell waits past its first slot once the slot in which it would leave with
+  no contention (7 + d cycles after its first word) has started. While any
+  input of the group has such a cell, the output must carry a cell in every
+  slot.
+* Every cell of the input leaves exactly once, in arrival order, and none is
+  left when the round has drained.
+
+The share of an input counts the slots in which every input of its group had a
+cell waiting past its first slot, and gives how many of them carried the
+input's cell. It includes the start and the end of each round, so it differs a
+little from the ring's pattern of eight slots. A wait runs from the last word
+in to the first word out. The longest gap is the longest run of slots without
+a cell of the input that the bound counts. The figures come from sign-off's
+``bench`` check (``signoff run signoff/merestone_xbar.toml --only
+lock,design,bench``), run
+``test=latency+contention``, whose simulation took 2.4 s. On the same build
+``latency`` alone takes 0.9 s and ``contention`` alone 1.6 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Inputs
+     - Output
+     - Input
+     - Share
+     - Mean wait (slots)
+     - Longest wait (slots)
+     - Longest gap (slots)
+   * - 0
+     - 7, 0
+     - 2
+     - 7
+     - 40 of 48
+     - 6.2
+     - 8.8
+     - 1
+   * - 0
+     - 7, 0
+     - 2
+     - 0
+     - 8 of 48
+     - 35.6
+     - 41.0
+     - 7
+   * - 0
+     - 3, 4
+     - 6
+     - 3
+     - 40 of 48
+     - 5.9
+     - 9.1
+     - 1
+   * - 0
+     - 3, 4
+     - 6
+     - 4
+     - 8 of 48
+     - 35.9
+     - 40.8
+     - 7
+   * - 0
+     - 0, 1, 2, 3
+     - 0
+     - 0
+     - 32 of 54
+     - 14.0
+     - 22.8
+     - 3
+   * - 0
+     - 0, 1, 2, 3
+     - 0
+     - 1
+     - 8 of 54
+     - 43.6
+     - 55.5
+     - 7
+   * - 0
+     - 0, 1, 2, 3
+     - 0
+     - 2
+     - 7 of 54
+     - 63.5
+     - 79.2
+     - 7
+   * - 0
+     - 0, 1, 2, 3
+     - 0
+     - 3
+     - 7 of 54
+     - 75.3
+     - 96.9
+     - 7
+   * - 0
+     - 4, 5, 6, 7
+     - 5
+     - 4
+     - 32 of 51
+     - 12.4
+     - 20.6
+     - 3
+   * - 0
+     - 4, 5, 6, 7
+     - 5
+     - 5
+     - 6 of 51
+     - 45.7
+     - 56.2
+     - 7
+   * - 0
+     - 4, 5, 6, 7
+     - 5
+     - 6
+     - 7 of 51
+     - 61.6
+     - 77.9
+     - 7
+   * - 0
+     - 4, 5, 6, 7
+     - 5
+     - 7
+     - 6 of 51
+     - 73.7
+     - 96.6
+     - 7
+   * - 1
+     - 0, 1
+     - 4
+     - 0
+     - 40 of 48
+     - 6.2
+     - 9.2
+     - 1
+   * - 1
+     - 0, 1
+     - 4
+     - 1
+     - 8 of 48
+     - 36.0
+     - 40.9
+     - 7
+   * - 1
+     - 5, 6
+     - 1
+     - 5
+     - 40 of 49
+     - 7.2
+     - 9.7
+     - 1
+   * - 1
+     - 5, 6
+     - 1
+     - 6
+     - 9 of 49
+     - 34.9
+     - 41.4
+     - 7
+   * - 1
+     - 6, 7, 0, 1
+     - 3
+     - 6
+     - 32 of 53
+     - 12.6
+     - 21.9
+     - 3
+   * - 1
+     - 6, 7, 0, 1
+     - 3
+     - 7
+     - 7 of 53
+     - 44.3
+     - 54.6
+     - 7
+   * - 1
+     - 6, 7, 0, 1
+     - 3
+     - 0
+     - 7 of 53
+     - 63.2
+     - 78.8
+     - 7
+   * - 1
+     - 6, 7, 0, 1
+     - 3
+     - 1
+     - 7 of 53
+     - 75.8
+     - 97.5
+     - 7
+   * - 1
+     - 2, 3, 4, 5
+     - 7
+     - 2
+     - 32 of 55
+     - 13.7
+     - 24.2
+     - 3
+   * - 1
+     - 2, 3, 4, 5
+     - 7
+     - 3
+     - 7 of 55
+     - 46.4
+     - 56.9
+     - 7
+   * - 1
+     - 2, 3, 4, 5
+     - 7
+     - 4
+     - 8 of 55
+     - 62.9
+     - 80.6
+     - 7
+   * - 1
+     - 2, 3, 4, 5
+     - 7
+     - 5
+     - 8 of 55
+     - 74.0
+     - 97.2
+     - 7
+
+The shares are unequal, as the specification states. The input that the start
+stop reaches first from the stops outside its group takes 7 slots of 8 in a
+pair and 5 of 8 in a four, and every other input takes one slot in eight. Its
+longest gap is therefore 7 slots, and the bound holds with no margin. The waits
+of the later inputs grow with their backlog, because they receive a cell in
+every slot and send one in eight. The specification gives no bound for them.
+
+The run was seen to fail on a copy of the RTL whose start stop never moves.
+In that copy, ``start_arriving`` of stop 0 in ``ring_stop`` takes
+``token_start_in`` without adding ``closing``. The bench was built with
+sign-off's Verilator command and ``--no-assert``, so that the RTL assertion
+``token_start_step``, which also sees the frozen start, did not end the run
+first. ``bench +verilator+seed+1 +test=contention +period_ns=8.573`` then
+stopped after 16 errors, the first being::
+
+   BENCH ERROR contention cycle 1067: output 2 carried no cell of input 7 in the 8 slots up to slot 1066, while its cells wait since cycle 811
+
+With the start frozen at stop 0, inputs 7 and 4 got 3 of the 43 slots in
+which both inputs of their pair waited, with gaps of up to 35 slots. Of the
+other twelve runs on that copy, only ``errors`` failed ("two-output cells at
+twice the output rate never filled the queue of port 0", and of ports 2, 4 and
+6).
+
+Further copies, each changed in one place of ``ring_stop`` and built and run in
+the same way (assertions off, as in sign-off's mutants check), failed in the
+runs below. None of these copies is kept. Sign-off's mutants check has not
+been run with the ``contention`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in ``ring_stop``
+     - Runs that fail
+   * - start stop never moves (above)
+     - ``errors``, ``contention``
+   * - start moves at every pass of stop 0, two stops a slot
+     - ``contention``
+   * - bit 2 of the start cleared as stop 0 loads it
+     - ``contention``
+   * - bit 0 of the start passed on at 0 by stop 3
+     - ``errors``, ``contention``
+   * - bit 1 of the start passed on inverted by stop 5
+     - ``contention``
+   * - newest slot open when the start is after the stop (``<=`` becomes
+       ``>``)
+     - ``errors``, ``contention``
+   * - newest slot open when the start is before the stop (``<=`` becomes
+       ``<``)
+     - ``contention``
+   * - newest slot open to every stop in the first pass
+     - ``errors``, ``contention``
+   * - newest slot closed to stop 7
+     - ``errors``, ``contention``
+   * - newest slot closed to the stops before the start in the second pass too
+     - none
+
+In the last copy a stop before the start claims the new slot one slot later,
+when it has become a nearer slot open to every stop. The shares change (input
+4 of the pair on output 6 got 16 of 56 slots), but every input still gets the
+output in every eight slots, which the specification allows.
 
 Protocol model scenarios
 ------------------------
@@ -271,15 +583,19 @@ Weaknesses
   expected the held first stage"), because the shifted-in zeros held the stages
   in reset. The pipeline is now out of the chains, and the scan shift
   simulation checks the same release.
-* Fairness between inputs is not checked, and shares are unequal, as the
-  specification now states. Under sustained contention the ring serves inputs
-  in ring order. In the rounds of ``backlog_cut``, inputs 0 to 3 sharing
-  output 0 wait 120, 273, 374 and 447 cycles on average, and of two
-  neighbouring inputs on one output the upper one holds the whole backlog.
-* No latency bound is checked under contention, since the specification gives
-  none. A cell held back while other cells keep leaving is reported missing
-  only once every output has been idle for 96 cycles after the drain limit,
-  and the watchdog ends a run that never drains.
+* Shares between contending inputs are not checked, because the
+  specification leaves the order free and states that they are unequal. Under
+  sustained contention the ring serves inputs in ring order. In the rounds of
+  ``backlog_cut``, inputs 0 to 3 sharing output 0 wait 120, 273, 374 and 447
+  cycles on average, and of two neighbouring inputs on one output the upper
+  one holds the whole backlog.
+* Under contention the only bound checked is the specification's wait bound,
+  in ``contention``, for inputs whose cells are unicast and of one class.
+  With multicast or mixed classes, as in ``backlog_cut``, ``far_slot`` and
+  the workload, the specification gives no bound. A cell held back while
+  other cells keep leaving is reported missing only once every output has
+  been idle for 96 cycles after the drain limit, and the watchdog ends a run
+  that never drains.
 * A count that meets the clear of another counter of the same port in the same
   cycle is lost. The specification allows this only for events between the
   handshake and the response.
