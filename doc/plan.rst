@@ -253,9 +253,12 @@ below 0.87 copies per output per slot at any depth (runs/depth_study.rst).
 Synthesis gives 54,855 cells at depth 2 and 63,545 at depth 4, about 4,200
 cells a step, so the first estimate of about 31,000 cells was low by a factor of
 two. The window and the ring stop grow with the depth, and the descriptor store
-of 64 cell slots per input is most of the rest. The planned size is corrected
-to 62,000 cells, and the depth nearest it is 4 (63,545 cells, buffers and ties
-aside).
+of 64 cell slots per input is most of the rest. The depth nearest the
+requirements' size is therefore 2, and the planned size is corrected to the
+depth-2 count of about 55,000 cells (55,088 with buffers and ties aside and
+57,212 in all at RTL freeze, runs/synth_2.rst). The sign-off limit of 62,000
+cells is a ceiling on the synthesized count, not a target. The block was
+signed off at depth 4 before this correction (run clean-2).
 
 SRAM timing
 -----------
@@ -347,16 +350,18 @@ fill) plus the macro area, over the core area. It is 52%.
    * - macros
      - 1.300 mm2
 
-The first synthesis gave 1.589 mm2 of standard cells with scan flops (66,042
-cells, run synth-1 in runs/), so the core is (1.589 + 1.300) / 0.52 =
-5.56 mm2, or 2887.68 um x 1924.02 um at 1.5:1. With a 10 um margin on each side
-the die is 2907.84 um x 1939.14 um. The floorplan script computes the outline
-from the netlist that enters it, and the outline is fixed at RTL freeze.
+The depth-2 synthesis at RTL freeze gives 1.459 mm2 of standard cells with
+scan flops (57,212 cells, runs/synth_2.rst), so the core is (1.459 + 1.300) /
+0.52 = 5.30 mm2. At 1.5:1, with the core snapped to the site and row grid and
+margins of 10.08 um and 7.56 um for the pins, the core is 2822.40 um x
+1878.66 um and the die 2842.56 um x 1893.78 um (5.383 mm2). The floorplan
+script computes the outline from the netlist that enters it. The outline is
+fixed at RTL freeze, and the floorplan check holds the die to it.
 
 The SRAM pins all lie on one long edge, and a wire can cross an SRAM only on
 Metal5, which runs east to west. The queue SRAMs therefore stand unrotated in
 two columns of four against the west and east core edges, and all north-south
-traffic runs in a spine between them (2.888 - 2 x 0.784 = 1.32 mm wide).
+traffic runs in a spine between them (2.822 - 2 x 0.784 = 1.25 mm wide).
 From north to south each column holds row A (MX, pins up), row B (R0, pins
 down), a middle channel, row C (MX, pins up) and row D (R0, pins down).
 
