@@ -15,6 +15,8 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 QUEUE, TABLE = MACROS
 UTILIZATION = (51.0, 53.0)
 ASPECT = 1.5
+# die at RTL freeze, width and height in um
+FROZEN_DIE = (2842.56, 1893.78)
 SPINE_HALO = 10.0
 PIN_SIDE_HALO = 3.78
 SHORTEST_ROW = 14.0
@@ -194,6 +196,9 @@ class Checker:
         aspect = (x1 - x0) / (y1 - y0)
         if abs(aspect / ASPECT - 1) > 0.01:
             self.fail("outline", f"die is {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}, not {ASPECT}")
+        if abs(x1 - x0 - FROZEN_DIE[0]) > 0.005 or abs(y1 - y0 - FROZEN_DIE[1]) > 0.005:
+            self.fail("outline", f"die is {x1 - x0:.2f} x {y1 - y0:.2f} um, not the frozen "
+                      f"{FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
         cell_area = 0.0
         macro_area = 0.0
         for master, count in netlist_masters(netlist).items():
