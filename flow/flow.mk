@@ -135,9 +135,12 @@ check-flow-cases: $(FLOW_DIR)/3_place.odb
 	done; exit $$missed
 
 # product rules of the routed layout
-.PHONY: rule-report reserved-track-drc check-reserved-track-case flow-report
+RULE_THREADS ?= $(PNR_THREADS)
+rule_pnr = $(subst -threads $(PNR_THREADS),-threads $(RULE_THREADS),$(PNR))
+
+.PHONY: rule-report reserved-track-drc check-rule-cases check-rule-report-cases check-reserved-track-cases flow-report
 rule-report: $(FLOW_DIR)/6_final.odb
-	RULE_LAYOUT=$< RULE_REPORT=$(FLOW_DIR)/6_final.rules $(PNR) scripts/rule_report.tcl
+	RULE_LAYOUT=$< RULE_REPORT=$(FLOW_DIR)/6_final.rules $(rule_pnr) scripts/rule_report.tcl
 
 # DRC of the GDS with a chip wire on every reserved Metal5 track
 RESERVED_DRC_CORES ?= 8
@@ -145,14 +148,43 @@ reserved-track-drc: $(FLOW_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/reserved_track_drc.py $< $(FLOW_DIR)/6_final.def --out $(FLOW_DIR)/reserved_tracks \
 		--cores $(RESERVED_DRC_CORES)
 
-# the same check must fail on a strap 0.64 um wide midway between two reserved tracks, which keeps the
-# plain spacing of 0.21 um to their wires but not the wide-metal spacing of 0.24 um
-check-reserved-track-case: $(FLOW_DIR)/6_final.gds
-	@$(PYTHON_EXE) scripts/reserved_track_drc.py $< $(FLOW_DIR)/6_final.def --out $(FLOW_DIR)/reserved_tracks_case \
-		--cores $(RESERVED_DRC_CORES) --add-box 100 0.94 200 1.58 > $(FLOW_DIR)/reserved_tracks_case.out 2>&1; \
-	status=$$?; tail -n 3 $(FLOW_DIR)/reserved_tracks_case.out; \
-	if [ $$status -eq 1 ] && grep -q 'M5.e' $(FLOW_DIR)/reserved_tracks_case.out; then echo "wide strap: caught"; \
-	else echo "wide strap: NOT caught (exit $$status)"; exit 1; fi
+# each rule script must fail on each of its bad cases
+check-rule-cases: check-rule-report-cases check-reserved-track-cases
+
+# the rule report's cases: a sed script on the routed DEF, or a script that breaks a copy of the routed database
+rule_cases = $(sort $(wildcard tests/cases/rules/*.sed tests/cases/rules/*.tcl))
+
+check-rule-report-cases: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/cases; missed=0; \
+	for case in $(rule_cases); do \
+		name=$$(basename $$case); expect=$$(sed -n 's/^# expect: //p' $$case); stem=$(FLOW_DIR)/cases/rules_$${name%.*}; \
+		if [ "$${case%.sed}" != "$$case" ]; then layout=$$stem.def; sed -f $$case $(FLOW_DIR)/6_final.def > $$layout; \
+		else layout=$$stem.odb; RULE_SOURCE=$< RULE_LAYOUT=$$layout PNR_THREADS=$(RULE_THREADS) $(rule_pnr) $$case \
+			> $$stem.prepare 2>&1 || { echo "$$name: NOT caught (the case was not built)"; missed=1; continue; }; fi; \
+		RULE_LAYOUT=$$layout RULE_REPORT=$$stem.rules $(rule_pnr) scripts/rule_report.tcl > $$stem.out 2>&1; status=$$?; \
+		if [ $$status -eq 1 ] && [ -n "$$expect" ] && grep -qF -- "$$expect" $$stem.out; then echo "$$name: caught"; \
+		else echo "$$name: NOT caught (exit $$status)"; missed=1; fi; \
+		rm -f $$layout; \
+	done; \
+	[ -n "$(rule_cases)" ] || { echo "no case in tests/cases/rules"; missed=1; }; \
+	exit $$missed
+
+# the reserved-track DRC's cases: Metal5 boxes in um, one a line, drawn into a copy of the routed GDS
+reserved_track_cases = $(sort $(wildcard tests/cases/reserved_tracks/*.box))
+
+check-reserved-track-cases: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(FLOW_DIR)/cases; missed=0; \
+	for case in $(reserved_track_cases); do \
+		name=$$(basename $$case); expect=$$(sed -n 's/^# expect: //p' $$case); stem=$(FLOW_DIR)/cases/reserved_$${name%.box}; \
+		boxes=$$(grep -v '^#' $$case | sed '/^[[:space:]]*$$/d; s/^/--add-box /'); \
+		$(PYTHON_EXE) scripts/reserved_track_drc.py $< $(FLOW_DIR)/6_final.def --out $$stem --cores $(RESERVED_DRC_CORES) \
+			$$boxes > $$stem.out 2>&1; status=$$?; \
+		if [ $$status -eq 1 ] && [ -n "$$expect" ] && grep -qF -- "$$expect" $$stem.out; then echo "$$name: caught"; \
+		else echo "$$name: NOT caught (exit $$status)"; missed=1; fi; \
+		rm -f $$stem/reserved_tracks.gds; \
+	done; \
+	[ -n "$(reserved_track_cases)" ] || { echo "no case in tests/cases/reserved_tracks"; missed=1; }; \
+	exit $$missed
 
 flow-report:
 	@$(PYTHON) scripts/flow_report.py $(FLOW_DIR)
