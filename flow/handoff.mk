@@ -1,33 +1,44 @@
 FLOW_DIR ?= build/flow
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_SDC ?= constraints/merestone_xbar.func.sdc
+HANDOFF_CONFIG ?= signoff/merestone_xbar.toml
+SIGNOFF_REPORT ?= build/signoff/full/report.json
 handoff_corners = slow typ fast
+handoff_modes = func scan
+handoff_readback = $(HANDOFF_DIR)/readback
 
 # the hand-off sessions run on their own thread count, which leaves the flow's stamps alone
 handoff_pnr = $(subst -threads $(PNR_THREADS),-threads $(HANDOFF_THREADS),$(PNR))
 handoff_environment = FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS)
+handoff_cell_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+handoff_views_script = $(PYTHON_EXE) scripts/handoff_views.py
 
-.SECONDARY: $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/timing_$(corner).sha)
+handoff_libs = $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(mode)_$(corner).lib))
+handoff_views = $(addprefix $(HANDOFF_DIR)/merestone_xbar, .gds .lef .v .func.sdc .scan.sdc \
+	$(foreach corner,$(handoff_corners),_$(corner).spef)) $(handoff_libs) $(HANDOFF_DIR)/bypass_pin_order.csv
+handoff_reads = $(handoff_readback)/figures.csv $(handoff_readback)/lef.txt $(handoff_readback)/gds.txt \
+	$(handoff_readback)/netlist.txt
 
-handoff_views = $(addprefix $(HANDOFF_DIR)/merestone_xbar, .gds .lef .v .spef .func.sdc .scan.sdc \
-	$(foreach corner,$(handoff_corners),_$(corner).lib)) $(HANDOFF_DIR)/bypass_pin_order.csv
-
-.PHONY: handoff
-handoff: $(handoff_views)
-	@for view in $^; do \
+.PHONY: handoff handoff-views handoff-readback
+handoff: handoff-views handoff-readback
+	@for view in $(handoff_views); do \
 		if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; exit 1; fi; \
 		echo "$$(stat -c %s $$view) $$view"; \
 	done
+	@cat $(handoff_readback)/lef.txt $(handoff_readback)/gds.txt $(handoff_readback)/netlist.txt
+	@cat $(handoff_readback)/figures.txt
 
-# handoff_stage LOG STEP CORNER OUTPUTS: one hand-off session, with its log and run time; a failed one drops its outputs
-define handoff_stage
-@mkdir -p $(HANDOFF_DIR)
+handoff-views: $(handoff_views)
+handoff-readback: $(handoff_reads)
+
+# handoff_timed LOG COMMAND OUTPUTS: one hand-off session, with its log and run time; a failed one drops its outputs
+define handoff_timed
+@mkdir -p $(HANDOFF_DIR) $(handoff_readback)
 @start=$$(date +%s); \
-$(handoff_environment) HANDOFF_STEP=$(2) HANDOFF_CORNER=$(3) $(handoff_pnr) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1; \
-status=$$?; \
-echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/$(1).log; \
-if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(HANDOFF_DIR)/$(1).log | tail -n 5; rm -f $(4); exit 1; fi
+$(2) > $(1) 2>&1; status=$$?; \
+echo "$(notdir $(basename $(1))): exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(1); \
+if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR|handoff|check|figures|blackbox)' $(1) | tail -n 5; rm -f $(3); exit 1; fi
 endef
 
 define handoff_stamp
@@ -39,40 +50,140 @@ $(HANDOFF_DIR)/merestone_xbar.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/merestone_xbar.v: $(FLOW_DIR)/6_final.v
+$(HANDOFF_DIR)/merestone_xbar.v: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(FLOW_DIR)/6_final.v $@
 
-# the flow extracts once, at nominal RC, and that SPEF serves every corner
-$(HANDOFF_DIR)/merestone_xbar.spef: $(FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/bypass_pin_order.csv: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/6_final.spef $@
+	cp $(FLOW_DIR)/bypass_pins.csv $@
 
-$(HANDOFF_DIR)/merestone_xbar.%.sdc: constraints/merestone_xbar.%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# parasitics
+# sign-off extracts once with the platform's rules and scales the capacitance for the slow and fast corners
+# by the SPEF's capacitance unit, resistance unchanged; the hand-off repeats both steps
+spef_scale_slow = 1.12
+spef_scale_fast = 0.88
 
-$(HANDOFF_DIR)/bypass_pin_order.csv: $(FLOW_DIR)/bypass_pins.csv
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/merestone_xbar_typ.spef: $(FLOW_DIR)/6_final.odb flow/handoff_parasitics.tcl
+	$(call handoff_timed,$(HANDOFF_DIR)/parasitics.log,FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl,$@)
 
-# the timing views' constraints, without the driving cell that write_timing_model counts into every arc
-$(HANDOFF_DIR)/merestone_xbar.views.sdc: $(HANDOFF_SDC)
-	@mkdir -p $(HANDOFF_DIR)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "handoff: $@ still sets a driving cell"; rm -f $@; exit 1; fi
+$(HANDOFF_DIR)/merestone_xbar_slow.spef $(HANDOFF_DIR)/merestone_xbar_fast.spef: $(HANDOFF_DIR)/merestone_xbar_%.spef: \
+		$(HANDOFF_DIR)/merestone_xbar_typ.spef
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(spef_scale_$*) PF/' $< > $@
+	@grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' $@ || { echo "handoff: $< has no capacitance unit of 1 PF to scale"; rm -f $@; exit 1; }
 
-# abstract
+# abstract, with antenna areas from the cells behind each port
 $(HANDOFF_DIR)/abstract.sha: $(FLOW_DIR)/6_final.odb FORCE
 	$(call handoff_stamp,$@,$< flow/setup.tcl flow/rules.tcl flow/handoff.tcl)
 
-$(HANDOFF_DIR)/merestone_xbar.lef: $(HANDOFF_DIR)/abstract.sha
-	$(call handoff_stage,abstract,abstract,,$@)
+$(HANDOFF_DIR)/abstract.lef: $(HANDOFF_DIR)/abstract.sha
+	$(call handoff_timed,$(HANDOFF_DIR)/abstract.log,$(handoff_environment) HANDOFF_STEP=abstract $(handoff_pnr) flow/handoff.tcl,$@)
 
-# timing view, one corner a session
-$(HANDOFF_DIR)/timing_%.sha: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/merestone_xbar.spef $(HANDOFF_DIR)/merestone_xbar.views.sdc FORCE
-	$(call handoff_stamp,$@,$(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/merestone_xbar.spef $(HANDOFF_DIR)/merestone_xbar.views.sdc \
-		/opt/signoff/sdc.tcl flow/setup.tcl flow/rules.tcl flow/handoff.tcl --text "corner $*")
+$(HANDOFF_DIR)/merestone_xbar.lef: $(HANDOFF_DIR)/abstract.lef scripts/handoff_lef.py $(HANDOFF_CONFIG)
+	$(call handoff_timed,$(HANDOFF_DIR)/antenna.log,$(PYTHON) scripts/handoff_lef.py $< $(HANDOFF_DIR)/port_cells.tsv \
+		$(foreach lef,$(handoff_cell_lefs),--cell-lef $(lef)) --config $(HANDOFF_CONFIG) -o $@,$@)
 
-$(HANDOFF_DIR)/merestone_xbar_%.lib: $(HANDOFF_DIR)/timing_%.sha
-	$(call handoff_stage,timing_$*,timing,$*,$@)
+# constraints standing alone, with every port budget resolved on the routed netlist at all three corners
+$(HANDOFF_DIR)/merestone_xbar.%.sdc: constraints/merestone_xbar.%.sdc /opt/signoff/sdc.tcl flow/handoff_sdc.tcl \
+		$(HANDOFF_DIR)/merestone_xbar.v $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
+	$(call handoff_timed,$(HANDOFF_DIR)/constraints_$*.log,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_SDC=$< \
+		$(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl,$@)
+
+# the timing views' constraints, without the driving cell that write_timing_model counts into every arc
+$(HANDOFF_DIR)/merestone_xbar.%.views.sdc: $(HANDOFF_DIR)/merestone_xbar.%.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "handoff: $@ still sets a driving cell"; rm -f $@; exit 1; fi
+
+# timing views, one corner and mode a session
+# handoff_view MODE CORNER
+define handoff_view
+$(HANDOFF_DIR)/timing_$(1)_$(2).sha: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/merestone_xbar_$(2).spef \
+		$(HANDOFF_DIR)/merestone_xbar.$(1).views.sdc FORCE
+	$$(call handoff_stamp,$$@,$(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/merestone_xbar_$(2).spef \
+		$(HANDOFF_DIR)/merestone_xbar.$(1).views.sdc flow/setup.tcl flow/rules.tcl flow/handoff.tcl --text "$(1) $(2)")
+
+$(HANDOFF_DIR)/merestone_xbar_$(1)_$(2).lib: $(HANDOFF_DIR)/timing_$(1)_$(2).sha
+	$$(call handoff_timed,$(HANDOFF_DIR)/timing_$(1)_$(2).log,$(handoff_environment) HANDOFF_STEP=timing HANDOFF_MODE=$(1) \
+		HANDOFF_CORNER=$(2) $(handoff_pnr) flow/handoff.tcl,$$@)
+
+$(handoff_readback)/view_$(1)_$(2).sdc: $(HANDOFF_DIR)/merestone_xbar.$(1).sdc scripts/handoff_views.py
+	$$(call handoff_timed,$(handoff_readback)/blackbox_$(1)_$(2).log,$(handoff_views_script) blackbox-sdc $$< \
+		--arrivals $(HANDOFF_DIR)/merestone_xbar.$(1).arrival.csv --corner $(2) -o $$@,$$@)
+
+$(handoff_readback)/view_$(1)_$(2).csv: $(HANDOFF_DIR)/merestone_xbar_$(1)_$(2).lib $(HANDOFF_DIR)/merestone_xbar.lef \
+		$(handoff_readback)/view_$(1)_$(2).sdc $(handoff_readback)/wrapper.v scripts/handoff_readback.tcl
+	$$(call handoff_timed,$(handoff_readback)/view_$(1)_$(2).log,HANDOFF_DIR=$(HANDOFF_DIR) READ_KIND=view \
+		READ_LABEL=view READ_MODE=$(1) READ_CORNER=$(2) READ_SDC=$(handoff_readback)/view_$(1)_$(2).sdc \
+		READ_WRAPPER=$(handoff_readback)/wrapper.v READ_RESULT=$$@ $(OPENROAD) -no_splash -threads 1 -exit scripts/handoff_readback.tcl,$$@)
+endef
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+.SECONDARY: $(HANDOFF_DIR)/abstract.lef $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/merestone_xbar.$(mode).views.sdc)
+
+# read back
+# each constraint file in a fresh session on the routed netlist, the hand-off one against the working one
+# handoff_netlist_read LABEL MODE SDC
+define handoff_netlist_read
+$(handoff_readback)/netlist_$(1)_$(2).csv: $(3) $(HANDOFF_DIR)/merestone_xbar.v scripts/handoff_readback.tcl \
+		$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
+	$$(call handoff_timed,$(handoff_readback)/netlist_$(1)_$(2).log,HANDOFF_DIR=$(HANDOFF_DIR) READ_KIND=netlist \
+		READ_LABEL=$(1) READ_MODE=$(2) READ_SDC=$(3) READ_RESULT=$$@ $(OPENROAD) -no_splash -threads 1 -exit scripts/handoff_readback.tcl,$$@)
+endef
+$(foreach mode,$(handoff_modes),$(eval $(call handoff_netlist_read,handoff,$(mode),$(HANDOFF_DIR)/merestone_xbar.$(mode).sdc)))
+$(foreach mode,$(handoff_modes),$(eval $(call handoff_netlist_read,working,$(mode),constraints/merestone_xbar.$(mode).sdc)))
+
+$(handoff_readback)/wrapper.v: $(HANDOFF_DIR)/merestone_xbar.v scripts/handoff_views.py
+	@mkdir -p $(@D)
+	$(handoff_views_script) wrapper $< -o $@
+
+handoff_rows = $(foreach mode,$(handoff_modes),$(handoff_readback)/netlist_handoff_$(mode).csv $(handoff_readback)/netlist_working_$(mode).csv \
+	$(foreach corner,$(handoff_corners),$(handoff_readback)/view_$(mode)_$(corner).csv))
+
+$(handoff_readback)/figures.csv: $(handoff_rows) scripts/handoff_views.py
+	$(call handoff_timed,$(handoff_readback)/figures.txt,$(handoff_views_script) figures $(handoff_rows) \
+		--signoff $(SIGNOFF_REPORT) -o $@,$@)
+
+$(handoff_readback)/lef.txt: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/bypass_pin_order.csv scripts/handoff_views.py
+	$(call handoff_timed,$@.log,$(handoff_views_script) check-lef $< --bypass $(HANDOFF_DIR)/bypass_pin_order.csv \
+		--config $(HANDOFF_CONFIG),$@)
+	@mv $@.log $@
+
+$(handoff_readback)/netlist.txt: $(HANDOFF_DIR)/merestone_xbar.v $(FLOW_DIR)/3_place.chains scripts/handoff_views.py
+	$(call handoff_timed,$@.log,$(handoff_views_script) check-netlist $< --chains $(FLOW_DIR)/3_place.chains,$@)
+	@mv $@.log $@
+
+$(handoff_readback)/gds.txt: $(HANDOFF_DIR)/merestone_xbar.gds $(HANDOFF_DIR)/merestone_xbar.lef scripts/handoff_views.py
+	$(call handoff_timed,$@.log,$(handoff_views_script) check-gds $< $(HANDOFF_DIR)/merestone_xbar.lef,$@)
+	@mv $@.log $@
+
+# the hand-off checks must fail on each bad case: a sed script on the abstract, on the table of port cells,
+# or on the functional constraints
+handoff_cases = $(sort $(wildcard tests/cases/handoff/*.sed))
+
+.PHONY: check-handoff-cases
+check-handoff-cases: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/merestone_xbar.gds $(HANDOFF_DIR)/merestone_xbar.v \
+		$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
+	@mkdir -p $(HANDOFF_DIR)/cases; missed=0; \
+	for case in $(handoff_cases); do \
+		name=$$(basename $$case .sed); check=$$(sed -n 's/^# check: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+		stem=$(HANDOFF_DIR)/cases/$$name; \
+		case $$check in \
+		lef) sed -f $$case $(HANDOFF_DIR)/merestone_xbar.lef > $$stem.lef; \
+			$(handoff_views_script) check-lef $$stem.lef --bypass $(HANDOFF_DIR)/bypass_pin_order.csv --config $(HANDOFF_CONFIG) \
+			> $$stem.out 2>&1;; \
+		gds) sed -f $$case $(HANDOFF_DIR)/merestone_xbar.lef > $$stem.lef; \
+			$(handoff_views_script) check-gds $(HANDOFF_DIR)/merestone_xbar.gds $$stem.lef > $$stem.out 2>&1;; \
+		antenna) sed -f $$case $(HANDOFF_DIR)/port_cells.tsv > $$stem.tsv; \
+			$(PYTHON) scripts/handoff_lef.py $(HANDOFF_DIR)/abstract.lef $$stem.tsv $(foreach lef,$(handoff_cell_lefs),--cell-lef $(lef)) \
+			--config $(HANDOFF_CONFIG) -o $$stem.lef > $$stem.out 2>&1;; \
+		sdc) sed -f $$case constraints/merestone_xbar.func.sdc > $$stem.sdc; \
+			HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func HANDOFF_SDC=$$stem.sdc HANDOFF_OUT=$$stem \
+			$(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $$stem.out 2>&1;; \
+		*) echo "$$name: no check named"; missed=1; continue;; \
+		esac; status=$$?; \
+		if [ $$status -eq 1 ] && [ -n "$$expect" ] && grep -qF -- "$$expect" $$stem.out; then echo "$$name: caught"; \
+		else echo "$$name: NOT caught (exit $$status)"; missed=1; fi; \
+	done; \
+	[ -n "$(handoff_cases)" ] || { echo "no case in tests/cases/handoff"; missed=1; }; \
+	exit $$missed

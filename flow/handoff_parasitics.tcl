@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# the same extraction as sign-off's, from the routed DEF: one run with the platform's rules at nominal
+read_lef $tech_lef
+read_lef $cell_lef
+foreach name $macros {
+    read_lef [macro_view $name lef]
+}
+read_def $build_dir/6_final.def
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(HANDOFF_DIR)/${design}_typ.spef
