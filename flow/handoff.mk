@@ -2,7 +2,7 @@ FLOW_DIR ?= build/flow
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CONFIG ?= signoff/merestone_xbar.toml
-SIGNOFF_REPORT ?= build/signoff/full/report.json
+SIGNOFF_DIR ?= build/signoff/full
 handoff_corners = slow typ fast
 handoff_modes = func scan
 handoff_readback = $(HANDOFF_DIR)/readback
@@ -142,7 +142,7 @@ handoff_rows = $(foreach mode,$(handoff_modes),$(handoff_readback)/netlist_hando
 
 $(handoff_readback)/figures.csv: $(handoff_rows) scripts/handoff_views.py
 	$(call handoff_timed,$(handoff_readback)/figures.txt,$(handoff_views_script) figures $(handoff_rows) \
-		--signoff $(SIGNOFF_REPORT) -o $@,$@)
+		--signoff $(SIGNOFF_DIR) -o $@,$@)
 
 $(handoff_readback)/lef.txt: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/bypass_pin_order.csv scripts/handoff_views.py
 	$(call handoff_timed,$@.log,$(handoff_views_script) check-lef $< --bypass $(HANDOFF_DIR)/bypass_pin_order.csv \
