@@ -9,3 +9,4 @@ full2,whole sign-off,4,60528,62938,1.204,0,0.065,0,0,die 5.5523 mm2; utilisation
 clean-1,make signoff from a clean checkout (SIGNOFF PASS),4,60528,62938,1.204,0,0.065,0,0,die 5.5523 mm2; utilisation 55.56% after routing,signoff_clean.rst
 full3,whole sign-off (skew budget in the SDC; bypass hold; reset stretch),4,61078,63435,1.162,0,0.057,0,0,die 5.5513 mm2; utilisation 55.76% after routing,signoff_full3.rst
 clean-2,make signoff from a clean checkout (SIGNOFF PASS),4,61078,63435,1.167,0,0.073,0,0,die 5.5513 mm2; utilisation 55.70% after routing,signoff_clean2.rst
+handoff-d2,hand-off views read back (make handoff),2,55088,57212,1.103,0,0.078,,0 (reserved-track DRC),die 2842.56 x 1893.78 um; 55.86% after routing,handoff_d2.rst
