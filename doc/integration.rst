@@ -5,7 +5,8 @@ Merestone-XBAR is delivered as a hard block, ``merestone_xbar``, placed by the
 chip under another block's bus and the chip's own routing. ``make handoff``
 builds the views below into build/handoff/ from the routed database of ``make
 signoff``, and reads each of them back. Figures in this document come from the
-checking-depth-2 layout, run d2 (runs/handoff_d2.rst).
+checking-depth-2 layout, run d2 (run record "Hand-off views of the depth-2
+layout").
 
 Views
 -----

@@ -3,7 +3,7 @@ set mode $::env(HANDOFF_MODE)
 set handoff_dir $::env(HANDOFF_DIR)
 set working $::env(HANDOFF_SDC)
 set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "$handoff_dir/$design.$mode"}]
-set helper /opt/signoff/sdc.tcl
+set signoff_sdc /opt/signoff/sdc.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -106,8 +106,8 @@ proc design_token {} {
     return $::design_token
 }
 
-proc helper_source {path} {
-    if {[file normalize $path] ne $::helper} {
+proc signoff_source {path} {
+    if {[file normalize $path] ne $::signoff_sdc} {
         error "cannot resolve source $path"
     }
     uplevel #0 [list source $path]
@@ -125,7 +125,7 @@ foreach command $queries {
     interp alias constraints $command {} query $command
 }
 interp alias constraints current_design {} design_token
-interp alias constraints source {} helper_source
+interp alias constraints source {} signoff_source
 set stream [open $working]
 set text [read $stream]
 close $stream

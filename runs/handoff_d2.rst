@@ -13,6 +13,7 @@ whole run of that layout (timing tables of build/signoff/full).
    check_lef: 927 signal pins, 2 supply pins with 74 TopMetal1 shapes, block 2842.56 x 1893.78 um
    check_lef: 34242 Metal5 shapes, least gap to a reserved wire 0.215 um
    check_lef: PASS
+   check_gds: Metal2 669 shapes in the open ring, 0 not in the abstract
    check_gds: Metal5 325313.5 um2 drawn, 0.000 um2 only in the GDS, 0.000 um2 only in the abstract
    check_gds: TopMetal1 305974.3 um2 drawn, 0.000 um2 only in the GDS, 0.000 um2 only in the abstract
    check_gds: PASS
@@ -28,23 +29,23 @@ whole run of that layout (timing tables of build/signoff/full).
 Constraints
 -----------
 
-The earlier hand-off copied the mode SDCs, which source the sign-off helper for
-the port budgets, and the chip team does not have that file. The SDC is now
-written by running the mode's file in a safe Tcl interpreter that knows only the
-SDC commands that the block uses. Each command is written out with its objects
-named and then applied, so ``at_mean_arrival`` resolves to ``-clock clk
--reference_pin PIN`` on the routed netlist. An unknown command, a query that
-matches nothing or an object without a name stops the writer. The router's
-``write_sdc`` was tried first and dropped every ``set_driving_cell``.
+The earlier hand-off copied the mode SDCs, which source the sign-off command's
+SDC file for the port budgets, and the chip team does not have that file. The
+SDC is now written by running the mode's file in a safe Tcl interpreter that
+knows only the SDC commands that the block uses. Each command is written out
+with its objects named and then applied, so ``at_mean_arrival`` resolves to
+``-clock clk -reference_pin PIN`` on the routed netlist. An unknown command, a
+query that matches nothing or an object without a name stops the writer. The
+router's ``write_sdc`` was tried first and dropped every ``set_driving_cell``.
 
 The writer runs with all three corners loaded, so each port budget names one
 register for every corner. Sign-off reads each corner in a session of its own
 and picks the register nearest the mean of that corner: another ``clk``
 register at each corner, and another ``axi_clk`` register at the typical and
 fast corners. Its mean arrivals equal the arrival files' to 0.1 ps, and its
-port slacks differ from the hand-off SDC's by up to 1.4 ps. The writer also had to read the LEF views: in a
-timer session without them the helper cannot tell the SRAMs from registers and
-counted their early clock pins into the mean.
+port slacks differ from the hand-off SDC's by up to 1.4 ps. The writer also had
+to read the LEF views: in a timer session without them that file cannot tell the
+SRAMs from registers and counted their early clock pins into the mean.
 
 Parasitics
 ----------
@@ -245,7 +246,9 @@ script traced each port to its cells in the routed database and agreed with all
 area. The abstract's pins lie on their edges in the floorplan's order, match the
 bypass order file to 1.5 nm, and no Metal5 shape comes nearer than 0.215 um to a
 reserved wire. The GDS holds a pin shape and a label for each of the abstract's
-pins, and its Metal5 and TopMetal1 equal the abstract's shapes exactly.
+pins, and its Metal5 and TopMetal1 equal the abstract's shapes exactly. In the
+1 um ring where the abstract leaves Metal1 to Metal4 open, every drawn shape
+(105, 669, 366 and 2 on those layers) is also in the abstract.
 
 Cases
 -----

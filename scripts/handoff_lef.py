@@ -213,9 +213,9 @@ def main():
           f"{max(a[1] for a in inputs):.4f} um2, {len(outputs)} outputs with diffusion area "
           f"{min(a[2] for a in outputs):.4f} to {max(a[2] for a in outputs):.4f} um2")
     print(f"handoff_lef: the abstract writer's own areas: {compared['agree']} agree, {compared['differ']} differ")
-    shared = [port for port, a in areas.items() if a[0] == "OUTPUT" and a[1] is not None]
-    if shared:
-        print(f"handoff_lef: {len(shared)} outputs also feed gates inside the block, whose area they carry")
+    feeding = [port for port, a in areas.items() if a[0] == "OUTPUT" and a[1] is not None]
+    if feeding:
+        print(f"handoff_lef: {len(feeding)} outputs also feed gates inside the block, whose area they carry")
     guarded = [port for port, a in areas.items() if a[0] == "INPUT" and a[2] is not None]
     if guarded:
         print(f"handoff_lef: {len(guarded)} inputs carry a diode's diffusion area")

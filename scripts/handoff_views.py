@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Helpers for reading the hand-off views back: the wrapper and black-box
+"""Checks that read the hand-off views back: the wrapper and black-box
 constraints for timing the Liberty views, the checks of the LEF abstract and
 of the GDS against it, and the table of timing figures.
 
@@ -20,6 +20,7 @@ RESERVED_PITCH = 1.26
 RESERVED_OFFSET = 0.63
 RESERVED_WIDTH = 0.20
 METAL5_SPACING = 0.21
+RING_DEPTH = 1.0
 GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 PIN_DATATYPE = 2
 LABEL_DATATYPE = 25
@@ -342,6 +343,7 @@ def check_gds(args):
                 labels[shape.text.string].append((layer_name, point.x * dbu, point.y * dbu))
 
     checked = 0
+    compared = []
     for name, pin in pins.items():
         for layer_name, x0, y0, x1, y1 in pin["rects"]:
             if layer_name not in shapes:
@@ -357,8 +359,30 @@ def check_gds(args):
                        for layer, x, y in labels.get(name, [])):
                 faults.append(f"{name}: no {rect[0]} label on the pin")
 
+    # the lower layers are open only in a ring at the edge, where every drawn shape must be in the abstract
+    width, height = round(size[0] / dbu), round(size[1] / dbu)
+    depth = round(RING_DEPTH / dbu)
+    strips = [db.Box(0, 0, width, depth), db.Box(0, height - depth, width, height),
+              db.Box(0, 0, depth, height), db.Box(width - depth, 0, width, height)]
+    ring = db.Region(db.Box(0, 0, width, height)) - db.Region(db.Box(depth, depth, width - depth, height - depth))
+    for layer_name in ("Metal1", "Metal2", "Metal3", "Metal4"):
+        number = GDS_LAYERS[layer_name]
+        drawn = db.Region()
+        for strip in strips:
+            for datatype in (0, PIN_DATATYPE):
+                drawn += db.Region(top.begin_shapes_rec_overlapping(layout.layer(number, datatype), strip))
+        drawn = (drawn & ring).merged()
+        abstract = db.Region()
+        for rect in obstructions + [r for pin in pins.values() for r in pin["rects"]]:
+            if rect[0] == layer_name:
+                abstract.insert(db.Box(round(rect[1] / dbu), round(rect[2] / dbu), round(rect[3] / dbu),
+                                       round(rect[4] / dbu)))
+        bare = drawn - abstract
+        compared.append(f"{layer_name} {drawn.count()} shapes in the open ring, {bare.count()} not in the abstract")
+        if not bare.is_empty():
+            faults.append(f"{layer_name}: {bare.count()} drawn shapes in the open ring are not in the abstract")
+
     # the abstract's upper layers against the drawn ones
-    compared = []
     for layer_name in ("Metal5", "TopMetal1"):
         number = GDS_LAYERS[layer_name]
         drawn = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
