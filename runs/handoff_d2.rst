@@ -361,3 +361,8 @@ Not checked
   abstract.
 * The views were read in the open timer and KLayout only, not in the chip's own
   tools.
+* Sign-off's whole run of d2 had not written its verdict when this record was
+  made. Its parasitics, timing and ir tables were complete and are the ones
+  quoted.
+* ``make handoff`` prints sign-off's figures beside its own but does not fail
+  when sign-off's folder is missing.
