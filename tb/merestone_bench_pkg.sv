@@ -3,6 +3,7 @@ package merestone_bench_pkg;
   localparam int PORTS = 8;
   localparam int CELL_WORDS = 15;
   localparam int SLOT_CYCLES = 16;
+  localparam int CHECKING_DEPTH = 2;
   localparam int NEVER = 32'h3fff_ffff;
 
   // register map

@@ -2422,8 +2422,9 @@ module merestone_xbar_tb;
       for (int p = 0; p < 8; p += 2) void'(send(p, first + 64 * round + 2 * p, 7));
     first += 64 * 12 + 16;
 
-    // four to six cells for a shared output, then one for a free output on a slot boundary, which may wait
-    // outside the full window and move in before the next boundary, later cut short at every word from 9 to 14
+    // a full window and up to two cells more for a shared output, then one for a free output on a slot
+    // boundary, which may wait outside the full window and move in before the next boundary, later cut short
+    // at every word from 9 to 14
     for (int p = 0; p < 8; p++) begin
       table_write(p, 20, make_entry(1'b1, 1'b0, 8'(1 << (p % 2)), 6'($urandom)));
       table_write(p, 21, make_entry(1'b1, 1'b0, 8'(1 << (2 + p % 6)), 6'($urandom)));
@@ -2433,9 +2434,9 @@ module merestone_xbar_tb;
     for (int burst = 0; burst < 14; burst++) begin
       offset = ((slot_phase - first) % 16 + 16) % 16;
       for (int p = 0; p < 8; p++) begin
-        for (int j = 0; j < 4 + burst % 3; j++) void'(send(p, first + offset + 16 * j, 20));
-        if (burst < 8) void'(send(p, first + offset + 16 * (4 + burst % 3), 21));
-        else void'(send_short(p, first + offset + 16 * (4 + burst % 3), 21, 9 + (burst + p) % 6));
+        for (int j = 0; j < CHECKING_DEPTH + burst % 3; j++) void'(send(p, first + offset + 16 * j, 20));
+        if (burst < 8) void'(send(p, first + offset + 16 * (CHECKING_DEPTH + burst % 3), 21));
+        else void'(send_short(p, first + offset + 16 * (CHECKING_DEPTH + burst % 3), 21, 9 + (burst + p) % 6));
       end
       first += 16 * 22;
     end
