@@ -2184,6 +2184,131 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
+  // clears that meet the events of other counters of their port
+  task automatic counter_clear_table(logic [7:0] unsynced, bit all);
+    int spare [2];
+    int found;
+    found = 0;
+    for (int p = 0; p < 8; p++)
+      if (unsynced[p] && found < 2) begin
+        spare[found] = p;
+        found++;
+      end
+    for (int p = 0; p < 8; p++) begin
+      table_write(p, 41, make_entry(1'b1, 1'b0, 8'(1 << p) | 8'(1 << spare[p % 2]), 6'($urandom)));
+      if (!all) continue;
+      table_write(p, 40, make_entry(1'b1, 1'b0, 8'(1 << p), 6'($urandom)));
+      table_write(p, 42, make_entry(1'b0, 1'b0, 8'(1 << p), 6'($urandom)));
+      table_write(p, 43, make_entry(1'b1, 1'b0, 8'h00, 6'($urandom)));
+      table_write(p, 44, make_entry(1'b1, 1'b1, 8'(1 << p), 6'($urandom)));
+    end
+  endtask
+
+  // ports in sync mix every outcome, and the others keep out of sync with short runs of correct
+  // headers. cells start 16 to 19 cycles apart, so each event moves through every cycle of the slot
+  function automatic int counter_clear_traffic(logic [7:0] unsynced, int first, int slots);
+    int cursor;
+    int last;
+    int pick;
+    int bad_run;
+    int run_left;
+    bit tail;
+    last = first + 16 * slots;
+    for (int p = 0; p < 8; p++) begin
+      cursor = first + p;
+
+      // into HUNT with ALPHA errors, or into SYNC from any state
+      if (unsynced[p]) begin
+        for (int i = 0; i < 7; i++) void'(send_bad(p, cursor + 16 * i, 40, 15));
+      end else begin
+        void'(send_bad(p, cursor, 40, 15));
+        for (int i = 1; i < 8; i++) void'(send(p, cursor + 16 * i, 40));
+      end
+      cursor += 16 * 8;
+
+      bad_run = 0;
+      run_left = $urandom_range(4, 1);
+      while (cursor < last) begin
+        pick = $urandom_range(99, 0);
+        tail = 1'b0;
+        if (unsynced[p]) begin
+          if (run_left == 0) begin
+            void'(send_bad(p, cursor, 40, 15));
+            run_left = $urandom_range(4, 1);
+          end else begin
+            run_left--;
+            tail = pick < 15 && pick % 2 == 1;
+            if (pick < 15) cut_cell(p, cursor, 40, tail, $urandom_range(14, 1));
+            else void'(send(p, cursor, 40));
+          end
+        end else if (pick < 14 && bad_run < 2) begin
+          void'(send_bad(p, cursor, 40, (pick < 4) ? $urandom_range(14, 1) : 15));
+          bad_run++;
+        end else begin
+          bad_run = 0;
+          if (pick < 48) void'(send(p, cursor, 40 + int'(pick % 4 == 0)));
+          else if (pick < 66) void'(send(p, cursor, 42 + pick % 2));
+          else if (pick < 85) void'(send(p, cursor, 44));
+          else begin
+            tail = pick % 2 == 1;
+            cut_cell(p, cursor, 40, tail, $urandom_range(14, 1));
+          end
+        end
+
+        // a start 15 cycles after an accepted one is rejected
+        if (!tail && $urandom_range(9, 0) == 0) put_word(p, cursor + 15, 1'b1, 1'b1, $urandom);
+        cursor += 16 + (($urandom_range(3, 0) == 0) ? $urandom_range(3, 1) : 0);
+      end
+    end
+    return last;
+  endfunction
+
+  task automatic run_counter_clear();
+    int first;
+    int last;
+    int kinds [COUNTERS];
+    int pick;
+    int swap;
+    int clears;
+    logic [7:0] unsynced;
+
+    wait_sweep();
+    reg_write(ADDRESS_DELINEATION, DELINEATION_RESET);
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_0020);
+    clears = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      unsynced = (phase == 0) ? 8'hC0 : 8'h12;
+      counter_clear_table(unsynced, phase == 0);
+      first = cycle_now + 8;
+      last = counter_clear_traffic(unsynced, first, 320);
+      wait_until(first + 16 * 9);
+
+      // each kind of counter is read on every port before its own clears, so an event that a clear
+      // of another counter took since then shows as a count one short
+      for (int k = 0; k < COUNTERS; k++) kinds[k] = k;
+      for (int k = COUNTERS - 1; k > 0; k--) begin
+        pick = $urandom_range(k, 0);
+        swap = kinds[k];
+        kinds[k] = kinds[pick];
+        kinds[pick] = swap;
+      end
+      for (int k = 0; k < COUNTERS; k++) begin
+        for (int p = 0; p < 8; p++) reg_check(counter_address(p, kinds[k]));
+        for (int round = 0; round < 3; round++)
+          for (int p = 0; p < 8; p++) begin
+            wait_cycles($urandom_range(3, 0));
+            reg_write(counter_address(p, kinds[k]), $urandom);
+            clears++;
+          end
+      end
+      if (cycle_now > last - 32) fail("the clears outlasted the traffic");
+      drain(1500);
+    end
+    check_counters(1'b0);
+    $display("counter clear: %0d clears in traffic", clears);
+    reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
+  endtask
+
   // core reset alone, in mid-traffic and in mid-access
   function automatic void cancel_plan(int from);
     longint key;
@@ -2899,6 +3024,7 @@ module merestone_xbar_tb;
 
   initial begin
     int seed;
+    string then_name;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2914,6 +3040,7 @@ module merestone_xbar_tb;
       "latency": run_latency();
       "errors": run_errors();
       "axi": run_axi();
+      "counter_clear": run_counter_clear();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "table_group": run_table_group();
@@ -2927,6 +3054,16 @@ module merestone_xbar_tb;
       "short_reset": run_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // a second test in the same simulation, because sign-off takes twelve runs at most
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = then_name;
+      watchdog_cycles = cycle_now + 60000;
+      case (test_name)
+        "counter_clear": run_counter_clear();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     wait_cycles(4);
     if (plan_word.num() != 0 || plan_cell.num() != 0) fail("planned ingress words were left unsent");
     report_summary();
