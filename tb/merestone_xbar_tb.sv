@@ -2437,6 +2437,59 @@ module merestone_xbar_tb;
     end
   endtask
 
+  // core reset while every window is full, the ring holds bookings of future slots and the queues
+  // hold cells, then a permutation that must run at full rate from its first slot
+  task automatic run_reset_mid_traffic();
+    int first;
+    int shift;
+    int queued;
+    int offset [8];
+
+    wait_sweep();
+    for (int trial = 0; trial < 2; trial++) begin
+      reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_2828);
+      random_table(8'hFF, 0, 3, 8);
+      first = acquire(8'hFF, 0, cycle_now + 8);
+      first = random_traffic(8'hFF, first, 48, 100, 0, 3, 10);
+      wait_until(first - 16 * 18 - 32 + $urandom_range(15, 0));
+      queued = must_outstanding;
+      if (queued < 64) fail($sformatf("only %0d cells wait in the queues when the core reset comes", queued));
+
+      // a long reset, then a one-cycle reset
+      core_reset_assert();
+      if (trial == 0) begin
+        cancel_plan(cycle_now + 1);
+        for (int p = 0; p < 8; p++) void'(send(p, cycle_now + 2 + p, 0));
+        wait_cycles(40);
+        while (axi_clk !== 1'b1) wait_cycles(1);
+        core_reset_release();
+      end else begin
+        wait_cycles(1);
+        core_reset_release();
+        cancel_plan(cycle_now + 1);
+      end
+      for (int p = 0; p < 8; p++)
+        for (int c = reset_high + 12 + p; c < reset_high + 240; c += 16) void'(send(p, c, $urandom_range(2, 0)));
+      if (verbose) $display("cycle %0d: core reset with %0d cells queued", reset_low, queued);
+      wait_cycles(12);
+      reg_check(ADDRESS_QUEUE_LIMIT);
+      wait_sweep();
+
+      // delineation comes back while the table is written, so the permutation starts right after
+      shift = $urandom_range(7, 1);
+      first = acquire(8'hFF, 1, cycle_now + 8);
+      for (int p = 0; p < 8; p++) table_write(p, 1, make_entry(1'b1, 1'($urandom), 8'(1 << ((p + shift) % 8)), 6'($urandom)));
+      if (first < cycle_now + 8) first = cycle_now + 8;
+      for (int p = 0; p < 8; p++) offset[p] = $urandom_range(15, 0);
+      for (int s = 0; s < 24; s++)
+        for (int p = 0; p < 8; p++) void'(send_exact(p, first + 16 * s + offset[p], 1));
+
+      // counts from before the reset would show here
+      drain(1500);
+      check_counters(1'b0);
+    end
+  endtask
+
   // AXI reset alone, in a table read, while cells flow
   task automatic run_axi_reset();
     int first;
@@ -3042,6 +3095,7 @@ module merestone_xbar_tb;
       "axi": run_axi();
       "counter_clear": run_counter_clear();
       "core_reset": run_core_reset();
+      "reset_mid_traffic": run_reset_mid_traffic();
       "axi_reset": run_axi_reset();
       "table_group": run_table_group();
       "far_slot": run_far_slot();
@@ -3061,6 +3115,7 @@ module merestone_xbar_tb;
       watchdog_cycles = cycle_now + 60000;
       case (test_name)
         "counter_clear": run_counter_clear();
+        "reset_mid_traffic": run_reset_mid_traffic();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
