@@ -6,7 +6,7 @@ module merestone_xbar_tb;
 
   import merestone_bench_pkg::*;
 
-  localparam int MAX_CELLS = 24576;
+  localparam int MAX_CELLS = 73728;
 
   // cell fates
   localparam int F_PLANNED = 0;
@@ -2309,6 +2309,39 @@ module merestone_xbar_tb;
     reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
   endtask
 
+  // one broadcast cell per slot counts CELLS_OUT of every port past bits 13 to 15 and into saturation.
+  // it takes over a million cycles, so sign-off does not run it
+  task automatic run_counter_bits();
+    int first;
+    int planned;
+    int mark;
+    logic [31:0] data;
+
+    wait_sweep();
+    table_write(0, 2, make_entry(1'b1, 1'b0, 8'hFF, 6'h2A));
+    first = acquire(8'h01, 2, cycle_now + 8);
+    planned = 0;
+    mark = 1;
+    while (planned < 65540) begin
+      for (int i = 0; i < 256; i++) void'(send_exact(0, first + 16 * i, 2));
+      planned += 256;
+      first += 16 * 256;
+      while (cycle_now < first - 16 * 64) begin
+        wait_cycles(16);
+        if (count_low[7][CELLS_OUT] >= 4096 * mark + 3 && count_low[7][CELLS_OUT] < 65535) begin
+          for (int p = 0; p < 8; p++) reg_check(counter_address(p, CELLS_OUT));
+          reg_read(counter_address(0, CELLS_IN), data);
+          $display("counter bits: CELLS_IN of port 0 reads %04h", data[15:0]);
+          mark++;
+        end
+      end
+    end
+    drain(1000);
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++)
+      if (count_low[p][CELLS_OUT] != 65535) fail($sformatf("CELLS_OUT of port %0d is modelled at %0d, not saturated", p, count_low[p][CELLS_OUT]));
+  endtask
+
   // core reset alone, in mid-traffic and in mid-access
   function automatic void cancel_plan(int from);
     longint key;
@@ -3094,6 +3127,10 @@ module merestone_xbar_tb;
       "errors": run_errors();
       "axi": run_axi();
       "counter_clear": run_counter_clear();
+      "counter_bits": begin
+        watchdog_cycles = 1200000;
+        run_counter_bits();
+      end
       "core_reset": run_core_reset();
       "reset_mid_traffic": run_reset_mid_traffic();
       "axi_reset": run_axi_reset();
