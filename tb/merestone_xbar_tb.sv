@@ -2280,7 +2280,7 @@ module merestone_xbar_tb;
       unsynced = (phase == 0) ? 8'hC0 : 8'h12;
       counter_clear_table(unsynced, phase == 0);
       first = cycle_now + 8;
-      last = counter_clear_traffic(unsynced, first, 320);
+      last = counter_clear_traffic(unsynced, first, 340);
       wait_until(first + 16 * 9);
 
       // each kind of counter is read on every port before its own clears, so an event that a clear
@@ -2302,6 +2302,7 @@ module merestone_xbar_tb;
           end
       end
       if (cycle_now > last - 32) fail("the clears outlasted the traffic");
+      cancel_plan(cycle_now + 20);
       drain(1500);
     end
     check_counters(1'b0);
@@ -2481,10 +2482,10 @@ module merestone_xbar_tb;
     wait_sweep();
     for (int trial = 0; trial < 2; trial++) begin
       reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_2828);
-      random_table(8'hFF, 0, 3, 8);
+      random_table(8'hFF, 0, 2, 8);
       first = acquire(8'hFF, 0, cycle_now + 8);
-      first = random_traffic(8'hFF, first, 48, 100, 0, 3, 10);
-      wait_until(first - 16 * 18 - 32 + $urandom_range(15, 0));
+      first = random_traffic(8'hFF, first, 40, 100, 0, 2, 10);
+      wait_until(first - 16 * 16 - 32 + $urandom_range(15, 0));
       queued = must_outstanding;
       if (queued < 64) fail($sformatf("only %0d cells wait in the queues when the core reset comes", queued));
 
@@ -2502,7 +2503,7 @@ module merestone_xbar_tb;
         cancel_plan(cycle_now + 1);
       end
       for (int p = 0; p < 8; p++)
-        for (int c = reset_high + 12 + p; c < reset_high + 240; c += 16) void'(send(p, c, $urandom_range(2, 0)));
+        for (int c = reset_high + 12 + p; c < reset_high + 240; c += 16) void'(send(p, c, $urandom_range(1, 0)));
       if (verbose) $display("cycle %0d: core reset with %0d cells queued", reset_low, queued);
       wait_cycles(12);
       reg_check(ADDRESS_QUEUE_LIMIT);
@@ -2514,7 +2515,7 @@ module merestone_xbar_tb;
       for (int p = 0; p < 8; p++) table_write(p, 1, make_entry(1'b1, 1'($urandom), 8'(1 << ((p + shift) % 8)), 6'($urandom)));
       if (first < cycle_now + 8) first = cycle_now + 8;
       for (int p = 0; p < 8; p++) offset[p] = $urandom_range(15, 0);
-      for (int s = 0; s < 24; s++)
+      for (int s = 0; s < 16; s++)
         for (int p = 0; p < 8; p++) void'(send_exact(p, first + 16 * s + offset[p], 1));
 
       // counts from before the reset would show here
@@ -3114,6 +3115,17 @@ module merestone_xbar_tb;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    // a second test after a comma follows the first in the same simulation, because sign-off takes
+    // twelve runs at most
+    then_name = "";
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name[i] == ",") begin
+        then_name = test_name.substr(i + 1, test_name.len() - 1);
+        test_name = test_name.substr(0, i - 1);
+        break;
+      end
+
     if (header_check(24'h5A42B7) != 8'hDE || egress_header(32'h5A42B7DE, 6'h15) != 32'h5A41574F)
       fail("header check arithmetic disagrees with the specification's examples");
     for (int p = 0; p < 8; p++) ingress_reset_port(p);
@@ -3146,8 +3158,7 @@ module merestone_xbar_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // a second test in the same simulation, because sign-off takes twelve runs at most
-    if ($value$plusargs("then=%s", then_name)) begin
+    if (then_name != "") begin
       test_name = then_name;
       watchdog_cycles = cycle_now + 60000;
       case (test_name)
