@@ -16,6 +16,12 @@ Sign-off runs the bench in Verilator, once per run below. It also runs in the
 four-state simulator. Assertions in the RTL (named, in ``switch_core``, the
 SRAM wrappers and ``ingress``) run in every simulation.
 
+Sign-off takes at most twelve runs. A run may therefore name a second test
+after a comma (``+test=axi,counter_clear``), which follows the first in the
+same simulation. The sign-off runs ``axi,counter_clear`` and
+``core_reset,reset_mid_traffic`` each carry two tests of the table below.
+``counter_bits`` is run by hand only, because it takes over a million cycles.
+
 Runs
 ----
 
@@ -56,6 +62,18 @@ Runs
        a counter clear meeting increments, a counter read while counting, table
        accesses under full lookup load and during the sweep.
      -
+   * - ``counter_clear``
+     - Six ports in SYNC carry one cell per slot with every outcome mixed in
+       (taken, header error, invalid entry and empty bitmap, class 1 at limit
+       0, cut by a missing word or an early start, a start 15 cycles after the
+       previous one), and two ports are held out of SYNC by runs of one to four
+       correct headers. Starts drift by up to three cycles, so events fall in
+       every cycle of the slot. Kind by kind in a random order, every counter
+       of every port is read and then cleared three times, 336 clears in all.
+       The read before each kind's clears shows any event that a clear of
+       another counter took. The pair out of SYNC then moves and the pass is
+       repeated. All counters exact at the end.
+     -
    * - ``core_reset``
      - Core reset in mid-traffic right after an accepted table read or write
        (SLVERR, data 0), and while a table access is held by the sweep. Ready
@@ -64,6 +82,17 @@ Runs
        table accesses performed after it, registers back to their reset
        values, exactly ``DELTA`` + 1 cells counted in ``DROP_UNSYNC``.
      - R3, R10
+   * - ``reset_mid_traffic``
+     - Random multicast with fan-outs of one to eight at one cell per input per
+       slot, in both classes, until over a hundred cells wait, so windows are
+       full and the ring holds bookings of future slots. Then a core reset of
+       40 cycles and, in a second trial, of one cycle. Cells offered during the
+       reset and the sweep are ignored, and no cell taken before the reset
+       leaves after it. Delineation is acquired while the table is written
+       again, then a permutation runs with every cell at exactly 7 + d cycles
+       from its first slot, so no output is blocked in any slot. All counters
+       exact, so none counts an event from before the reset.
+     - R3
    * - ``axi_reset``
      - AXI reset in mid table read, mid write, mid counter read and while idle,
        with traffic on seven ports. A counter read in the first cycle after it.
@@ -123,6 +152,12 @@ Runs
        before it give either value. An access follows in the first cycle after
        each reset, and switching, counters and tables carry on.
      - R3, R11, R20
+   * - ``counter_bits`` (by hand)
+     - Port 0 sends one broadcast cell per slot for 65,540 slots. ``CELLS_OUT``
+       of all eight ports is read every 4,096 counts, so bits 12 to 15 are seen
+       set and carried, and then saturated at 0xFFFF together with
+       ``CELLS_IN`` of port 0. Every cell at exactly 7 + d cycles.
+     -
 
 A transfer waiting at a one-cycle core reset must be answered within its own
 bound from the handshake (16 cycles for a register, 24 for a table), or within
@@ -219,9 +254,25 @@ Results
      - Result
      - Run
    * - bench, 12 runs
-     - pass, 28 s of simulation in all (``stuck_start`` 9 s, ``backlog_cut``
-       5 s), 34 s with coverage running beside it
+     - pass, 38.4 s of simulation in all on a loaded machine, 2,142 us of
+       simulated time (times per run below)
      - sign-off ``bench``
+   * - bench, 12 runs, four states
+     - pass
+     - ``make bench-four-state``
+   * - ``counter_clear`` on the RTL with ``csr.sv`` of ceec252, which lost an
+       event meeting a clear of another counter
+     - fail, 4 counts one short ("counter at 100 reads 0000006f, expected 112
+       to 113", cycle 20,527), and 3 to 11 from seeds 2 to 6
+     - sign-off ``bench`` on a copy with that file
+   * - ``counter_clear`` on the current RTL
+     - pass from seeds 1 to 3
+     - sign-off ``bench`` and the same command
+   * - ``counter_bits``
+     - pass, 9.0 ms simulated (1,050,000 cycles) in 159 s, which sign-off
+       notes as over the 40 s for all runs together
+     - sign-off ``bench`` on a copy whose run list holds only
+       ``+test=counter_bits``
    * - longest answer with port 0 stuck
      - table 20 cycles (bound 24), register 14 cycles (bound 16)
      - ``stuck_start``
@@ -235,15 +286,66 @@ Results
      - 39
      - ``latency``
    * - coverage
-     - lines 99.76% (818 of 820), branches 99.42% (340 of 342)
+     - lines 99.76% (820 of 822), branches 99.42% (340 of 342), at depth 2
+       with the runs above
      - sign-off ``coverage``
-   * - mutants, default draw
-     - 28 of 30 and 17 of 20 caught (bars 26 and 14)
+   * - mutants, default draw, depth 4
+     - 28 of 30 and 17 of 20 caught (bars 26 and 14), not repeated at depth 2
      - sign-off ``mutants``
-   * - mutants, draws 2 and 3
+   * - mutants, draws 2 and 3, depth 4
      - 25 of 30 (one short of the bar), 16 and 18 of 20, with the first eight
        runs only (not repeated with twelve)
      - sign-off ``mutants --seed``
+
+The bench figures come from ``signoff run signoff/merestone_xbar.toml --only
+lock,design,bench -j 4`` at depth 2 with the runs above, and the run on the
+earlier ``csr.sv`` from the same command, with ``--only design,bench``, on a
+copy of the tree that holds ``git show ceec252:rtl/csr.sv``. Sign-off runs
+every run from seed 1, and the other seeds were given by hand with
+``+seed=N`` to the sign-off build. The wall times per run were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time
+   * - ``workload``
+     - 178 us
+     - 2.9 s
+   * - ``latency``
+     - 35 us
+     - 0.8 s
+   * - ``errors``
+     - 198 us
+     - 3.0 s
+   * - ``axi,counter_clear``
+     - 262 us (``axi`` 151 us)
+     - 5.6 s
+   * - ``core_reset,reset_mid_traffic``
+     - 138 us (``core_reset`` 91 us)
+     - 3.1 s
+   * - ``axi_reset``
+     - 46 us
+     - 0.7 s
+   * - ``table_group``
+     - 37 us
+     - 0.6 s
+   * - ``far_slot``
+     - 114 us
+     - 2.1 s
+   * - ``scan_hold``
+     - 42 us
+     - 0.7 s
+   * - ``short_reset``
+     - 164 us
+     - 2.7 s
+   * - ``stuck_start``
+     - 632 us
+     - 10.0 s
+   * - ``backlog_cut``
+     - 296 us
+     - 6.5 s
 
 Weaknesses
 ----------
@@ -256,10 +358,25 @@ Weaknesses
   single input and the first clause of the order rule, which never binds with
   the oldest-first search (see the plan). A cancel that meets the pop of its
   cell from the queue is caught by ``backlog_cut``.
+* Only ``counter_bits`` takes ``CELLS_OUT`` past 8,192, and sign-off does not
+  run it, so mutants in bits 13 to 15 still survive there. A count of 32,768
+  needs 524,288 cycles at one cell per slot, and the bench simulates about
+  6,500 cycles per second.
+* A clock gate that loses its reset term was tried by hand for every gated
+  register, on a copy of the RTL with the term removed. For the counters,
+  ``reset_mid_traffic`` fails (counts from before the reset). For the bitmap
+  and link store of the queues, the token register of each ring stop and the
+  read data pair of each SRAM port, all twelve runs passed, on the bench
+  before its two new tests were shortened. Each of these registers is written
+  before it is read after a reset, and bookings left in the token return to
+  free within four slots, while the ports ignore cells for the 256 cycles of
+  the sweep. No test at the ports can tell these mutants from the design.
 * ``scan_out`` is not checked, because the netlist drives it from the chains.
-* Saturation at 0xFFFF is run for ``DROP_TRUNCATED`` alone, which a stuck
-  start raises by one per cycle. The other counters count at most one cell per
-  slot and would need over a million cycles.
+* In sign-off, saturation at 0xFFFF is run for ``DROP_TRUNCATED`` alone,
+  which a stuck start raises by one per cycle. The other counters count at
+  most one cell per slot. ``counter_bits`` saturates ``CELLS_OUT`` of every
+  port and ``CELLS_IN`` of port 0 by hand, and the other outcome counters are
+  never taken past 8,192.
 * With a one-cycle core reset the bench cannot know the cycle in which the
   logic is in reset, so ready signals held at 0 are checked only through the
   waiting transfer (no other handshake before its answer) and the read offered
@@ -280,6 +397,12 @@ Weaknesses
   none. A cell held back while other cells keep leaving is reported missing
   only once every output has been idle for 96 cycles after the drain limit,
   and the watchdog ends a run that never drains.
-* A count that meets the clear of another counter of the same port in the same
-  cycle is lost. The specification allows this only for events between the
-  handshake and the response.
+* The bench cannot know the cycle in which a clear acts, so a clear meets an
+  event of its port in about one cycle of sixteen. ``counter_clear`` makes 336
+  clears, and on the earlier ``csr.sv`` it found 3 to 11 lost counts per
+  seed.
+* Sign-off takes at most twelve runs, and the list is full, so a further test
+  must follow an existing run in its simulation. The runs took 38.4 s in all
+  on a loaded machine (42 s in an earlier run, which sign-off noted as over
+  the 40 s for all runs together), and ``stuck_start`` alone takes a quarter
+  of it.
