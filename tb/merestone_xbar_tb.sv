@@ -6,7 +6,7 @@ module merestone_xbar_tb;
 
   import merestone_bench_pkg::*;
 
-  localparam int MAX_CELLS = 24576;
+  localparam int MAX_CELLS = 73728;
 
   // cell fates
   localparam int F_PLANNED = 0;
@@ -2184,6 +2184,165 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
+  // clears that meet the events of other counters of their port
+  task automatic counter_clear_table(logic [7:0] unsynced, bit all);
+    int spare [2];
+    int found;
+    found = 0;
+    for (int p = 0; p < 8; p++)
+      if (unsynced[p] && found < 2) begin
+        spare[found] = p;
+        found++;
+      end
+    for (int p = 0; p < 8; p++) begin
+      table_write(p, 41, make_entry(1'b1, 1'b0, 8'(1 << p) | 8'(1 << spare[p % 2]), 6'($urandom)));
+      if (!all) continue;
+      table_write(p, 40, make_entry(1'b1, 1'b0, 8'(1 << p), 6'($urandom)));
+      table_write(p, 42, make_entry(1'b0, 1'b0, 8'(1 << p), 6'($urandom)));
+      table_write(p, 43, make_entry(1'b1, 1'b0, 8'h00, 6'($urandom)));
+      table_write(p, 44, make_entry(1'b1, 1'b1, 8'(1 << p), 6'($urandom)));
+    end
+  endtask
+
+  // ports in sync mix every outcome, and the others keep out of sync with short runs of correct
+  // headers. cells start 16 to 19 cycles apart, so each event moves through every cycle of the slot
+  function automatic int counter_clear_traffic(logic [7:0] unsynced, int first, int slots);
+    int cursor;
+    int last;
+    int pick;
+    int bad_run;
+    int run_left;
+    bit tail;
+    last = first + 16 * slots;
+    for (int p = 0; p < 8; p++) begin
+      cursor = first + p;
+
+      // into HUNT with ALPHA errors, or into SYNC from any state
+      if (unsynced[p]) begin
+        for (int i = 0; i < 7; i++) void'(send_bad(p, cursor + 16 * i, 40, 15));
+      end else begin
+        void'(send_bad(p, cursor, 40, 15));
+        for (int i = 1; i < 8; i++) void'(send(p, cursor + 16 * i, 40));
+      end
+      cursor += 16 * 8;
+
+      bad_run = 0;
+      run_left = $urandom_range(4, 1);
+      while (cursor < last) begin
+        pick = $urandom_range(99, 0);
+        tail = 1'b0;
+        if (unsynced[p]) begin
+          if (run_left == 0) begin
+            void'(send_bad(p, cursor, 40, 15));
+            run_left = $urandom_range(4, 1);
+          end else begin
+            run_left--;
+            tail = pick < 15 && pick % 2 == 1;
+            if (pick < 15) cut_cell(p, cursor, 40, tail, $urandom_range(14, 1));
+            else void'(send(p, cursor, 40));
+          end
+        end else if (pick < 14 && bad_run < 2) begin
+          void'(send_bad(p, cursor, 40, (pick < 4) ? $urandom_range(14, 1) : 15));
+          bad_run++;
+        end else begin
+          bad_run = 0;
+          if (pick < 48) void'(send(p, cursor, 40 + int'(pick % 4 == 0)));
+          else if (pick < 66) void'(send(p, cursor, 42 + pick % 2));
+          else if (pick < 85) void'(send(p, cursor, 44));
+          else begin
+            tail = pick % 2 == 1;
+            cut_cell(p, cursor, 40, tail, $urandom_range(14, 1));
+          end
+        end
+
+        // a start 15 cycles after an accepted one is rejected
+        if (!tail && $urandom_range(9, 0) == 0) put_word(p, cursor + 15, 1'b1, 1'b1, $urandom);
+        cursor += 16 + (($urandom_range(3, 0) == 0) ? $urandom_range(3, 1) : 0);
+      end
+    end
+    return last;
+  endfunction
+
+  task automatic run_counter_clear();
+    int first;
+    int last;
+    int kinds [COUNTERS];
+    int pick;
+    int swap;
+    int clears;
+    logic [7:0] unsynced;
+
+    wait_sweep();
+    reg_write(ADDRESS_DELINEATION, DELINEATION_RESET);
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_0020);
+    clears = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      unsynced = (phase == 0) ? 8'hC0 : 8'h12;
+      counter_clear_table(unsynced, phase == 0);
+      first = cycle_now + 8;
+      last = counter_clear_traffic(unsynced, first, 340);
+      wait_until(first + 16 * 9);
+
+      // each kind of counter is read on every port before its own clears, so an event that a clear
+      // of another counter took since then shows as a count one short
+      for (int k = 0; k < COUNTERS; k++) kinds[k] = k;
+      for (int k = COUNTERS - 1; k > 0; k--) begin
+        pick = $urandom_range(k, 0);
+        swap = kinds[k];
+        kinds[k] = kinds[pick];
+        kinds[pick] = swap;
+      end
+      for (int k = 0; k < COUNTERS; k++) begin
+        for (int p = 0; p < 8; p++) reg_check(counter_address(p, kinds[k]));
+        for (int round = 0; round < 3; round++)
+          for (int p = 0; p < 8; p++) begin
+            wait_cycles($urandom_range(3, 0));
+            reg_write(counter_address(p, kinds[k]), $urandom);
+            clears++;
+          end
+      end
+      if (cycle_now > last - 32) fail("the clears outlasted the traffic");
+      cancel_plan(cycle_now + 20);
+      drain(1500);
+    end
+    check_counters(1'b0);
+    $display("counter clear: %0d clears in traffic", clears);
+    reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
+  endtask
+
+  // one broadcast cell per slot counts CELLS_OUT of every port past bits 13 to 15 and into saturation.
+  // it takes over a million cycles, so sign-off does not run it
+  task automatic run_counter_bits();
+    int first;
+    int planned;
+    int mark;
+    logic [31:0] data;
+
+    wait_sweep();
+    table_write(0, 2, make_entry(1'b1, 1'b0, 8'hFF, 6'h2A));
+    first = acquire(8'h01, 2, cycle_now + 8);
+    planned = 0;
+    mark = 1;
+    while (planned < 65540) begin
+      for (int i = 0; i < 256; i++) void'(send_exact(0, first + 16 * i, 2));
+      planned += 256;
+      first += 16 * 256;
+      while (cycle_now < first - 16 * 64) begin
+        wait_cycles(16);
+        if (count_low[7][CELLS_OUT] >= 4096 * mark + 3 && count_low[7][CELLS_OUT] < 65535) begin
+          for (int p = 0; p < 8; p++) reg_check(counter_address(p, CELLS_OUT));
+          reg_read(counter_address(0, CELLS_IN), data);
+          $display("counter bits: CELLS_IN of port 0 reads %04h", data[15:0]);
+          mark++;
+        end
+      end
+    end
+    drain(1000);
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++)
+      if (count_low[p][CELLS_OUT] != 65535) fail($sformatf("CELLS_OUT of port %0d is modelled at %0d, not saturated", p, count_low[p][CELLS_OUT]));
+  endtask
+
   // core reset alone, in mid-traffic and in mid-access
   function automatic void cancel_plan(int from);
     longint key;
@@ -2312,6 +2471,59 @@ module merestone_xbar_tb;
     end
   endtask
 
+  // core reset while every window is full, the ring holds bookings of future slots and the queues
+  // hold cells, then a permutation that must run at full rate from its first slot
+  task automatic run_reset_mid_traffic();
+    int first;
+    int shift;
+    int queued;
+    int offset [8];
+
+    wait_sweep();
+    for (int trial = 0; trial < 2; trial++) begin
+      reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_2828);
+      random_table(8'hFF, 0, 2, 8);
+      first = acquire(8'hFF, 0, cycle_now + 8);
+      first = random_traffic(8'hFF, first, 40, 100, 0, 2, 10);
+      wait_until(first - 16 * 16 - 32 + $urandom_range(15, 0));
+      queued = must_outstanding;
+      if (queued < 64) fail($sformatf("only %0d cells wait in the queues when the core reset comes", queued));
+
+      // a long reset, then a one-cycle reset
+      core_reset_assert();
+      if (trial == 0) begin
+        cancel_plan(cycle_now + 1);
+        for (int p = 0; p < 8; p++) void'(send(p, cycle_now + 2 + p, 0));
+        wait_cycles(40);
+        while (axi_clk !== 1'b1) wait_cycles(1);
+        core_reset_release();
+      end else begin
+        wait_cycles(1);
+        core_reset_release();
+        cancel_plan(cycle_now + 1);
+      end
+      for (int p = 0; p < 8; p++)
+        for (int c = reset_high + 12 + p; c < reset_high + 240; c += 16) void'(send(p, c, $urandom_range(1, 0)));
+      if (verbose) $display("cycle %0d: core reset with %0d cells queued", reset_low, queued);
+      wait_cycles(12);
+      reg_check(ADDRESS_QUEUE_LIMIT);
+      wait_sweep();
+
+      // delineation comes back while the table is written, so the permutation starts right after
+      shift = $urandom_range(7, 1);
+      first = acquire(8'hFF, 1, cycle_now + 8);
+      for (int p = 0; p < 8; p++) table_write(p, 1, make_entry(1'b1, 1'($urandom), 8'(1 << ((p + shift) % 8)), 6'($urandom)));
+      if (first < cycle_now + 8) first = cycle_now + 8;
+      for (int p = 0; p < 8; p++) offset[p] = $urandom_range(15, 0);
+      for (int s = 0; s < 16; s++)
+        for (int p = 0; p < 8; p++) void'(send_exact(p, first + 16 * s + offset[p], 1));
+
+      // counts from before the reset would show here
+      drain(1500);
+      check_counters(1'b0);
+    end
+  endtask
+
   // AXI reset alone, in a table read, while cells flow
   task automatic run_axi_reset();
     int first;
@@ -2422,8 +2634,9 @@ module merestone_xbar_tb;
       for (int p = 0; p < 8; p += 2) void'(send(p, first + 64 * round + 2 * p, 7));
     first += 64 * 12 + 16;
 
-    // four to six cells for a shared output, then one for a free output on a slot boundary, which may wait
-    // outside the full window and move in before the next boundary, later cut short at every word from 9 to 14
+    // a full window and up to two cells more for a shared output, then one for a free output on a slot
+    // boundary, which may wait outside the full window and move in before the next boundary, later cut short
+    // at every word from 9 to 14
     for (int p = 0; p < 8; p++) begin
       table_write(p, 20, make_entry(1'b1, 1'b0, 8'(1 << (p % 2)), 6'($urandom)));
       table_write(p, 21, make_entry(1'b1, 1'b0, 8'(1 << (2 + p % 6)), 6'($urandom)));
@@ -2433,9 +2646,9 @@ module merestone_xbar_tb;
     for (int burst = 0; burst < 14; burst++) begin
       offset = ((slot_phase - first) % 16 + 16) % 16;
       for (int p = 0; p < 8; p++) begin
-        for (int j = 0; j < 4 + burst % 3; j++) void'(send(p, first + offset + 16 * j, 20));
-        if (burst < 8) void'(send(p, first + offset + 16 * (4 + burst % 3), 21));
-        else void'(send_short(p, first + offset + 16 * (4 + burst % 3), 21, 9 + (burst + p) % 6));
+        for (int j = 0; j < CHECKING_DEPTH + burst % 3; j++) void'(send(p, first + offset + 16 * j, 20));
+        if (burst < 8) void'(send(p, first + offset + 16 * (CHECKING_DEPTH + burst % 3), 21));
+        else void'(send_short(p, first + offset + 16 * (CHECKING_DEPTH + burst % 3), 21, 9 + (burst + p) % 6));
       end
       first += 16 * 22;
     end
@@ -3124,7 +3337,8 @@ module merestone_xbar_tb;
     string follow_name;
     void'($value$plusargs("test=%s", test_name));
 
-    // sign-off allows twelve runs, so a run may name a second test after a plus sign
+    // sign-off allows twelve runs, so a run may name a second test after a plus sign, which follows the
+    // first in the same simulation
     follow_name = "";
     for (int i = 0; i < test_name.len(); i++)
       if (test_name.getc(i) == "+") begin
@@ -3147,7 +3361,13 @@ module merestone_xbar_tb;
       "latency": run_latency();
       "errors": run_errors();
       "axi": run_axi();
+      "counter_clear": run_counter_clear();
+      "counter_bits": begin
+        watchdog_cycles = 1200000;
+        run_counter_bits();
+      end
       "core_reset": run_core_reset();
+      "reset_mid_traffic": run_reset_mid_traffic();
       "axi_reset": run_axi_reset();
       "table_group": run_table_group();
       "far_slot": run_far_slot();
@@ -3164,7 +3384,10 @@ module merestone_xbar_tb;
 
     if (follow_name != "") begin
       test_name = follow_name;
+      watchdog_cycles = cycle_now + 60000;
       case (test_name)
+        "counter_clear": run_counter_clear();
+        "reset_mid_traffic": run_reset_mid_traffic();
         "contention": run_contention();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
