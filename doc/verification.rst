@@ -131,8 +131,15 @@ Runs
        share an output with real and cut cells alternating. The backlog of the
        input served second grows through every depth of the window while the
        cut length and phase move each cancel through the claim period, which
-       brings cancels into the cycle in which the cell leaves the queue. Pairs
-       of inputs finally fill their queues to 64.
+       brings cancels into the cycle in which the cell leaves the queue. Then
+       each odd input, and next each even input in class 1, sends two cells
+       for the output that the input before it in ring order keeps booked,
+       and a cut cell behind them that waits alone in its queue. The window
+       frees an entry only in the slot in which the ring starts at that input,
+       and each cut is aimed at the cycle in which the cut cell moves up into
+       the window, with cut lengths of 7 to 14 words. Eight such triples per
+       input move through the eight start stops. Pairs of inputs finally fill
+       their queues to 64.
      - R5, R17
    * - ``contention``
      - Groups of two and of four adjacent inputs send unicast cells of one
@@ -144,9 +151,12 @@ Runs
        7. Each input of a pair sends 40 cells and each of a four 32, at class
        limits of 64, and no cell is dropped. Inputs outside the groups send the
        other class to free outputs at exact latency. Every slot of a contended
-       output is judged as described under Contention. Sign-off runs it after
-       ``latency`` in one simulation (``+test=latency+contention``), because
-       it allows twelve runs.
+       output is judged as described under Contention. In four more rounds
+       two inputs keep one output booked, and every other input sends one
+       class 0 cell for that output and then a class 0 cell every other slot
+       for a free output of its own (see Blocked oldest cell). Sign-off runs
+       it after ``latency`` in one simulation (``+test=latency+contention``),
+       because it allows twelve runs.
      - R9
    * - ``scan_hold``
      - ``scan_en`` at 1 for 40, 64 and 12 cycles while ``bypass_in`` changes
@@ -529,6 +539,65 @@ when it has become a nearer slot open to every stop. The shares change (input
 4 of the pair on output 6 got 16 of 56 slots), but every input still gets the
 output in every eight slots, which the specification allows.
 
+Blocked oldest cell
+-------------------
+
+The specification gives the latency 7 + d for a cell with no contention, and
+states that the scheduler considers the oldest two cells of each class of each
+input. It does not say whether a cell counts as free of contention when its
+own output is free while an older cell of its input and class waits for a
+busy output. The bench reads the two statements together. A cell whose
+outputs no other cell wants, and which is among the two oldest of its class,
+must leave at exactly 7 + d unless its input sends another cell in that slot.
+The input may have only one cell in a slot, so the blocked cell may take the
+slot when it gets its output, and the later cell then leaves after it. No
+other delay is allowed.
+
+In the last four rounds of ``contention`` the blocked cell waits behind two
+inputs that send one cell per slot for its output for ten slots, and the later
+cells each arrive two slots apart, so each of them is the second cell of the
+window while the blocked cell waits.
+
+Survivors of the depth-2 mutants check
+--------------------------------------
+
+Sign-off's mutants check of the default draw at depth 2 (seed 1, on the runs
+before the merge) caught 27 of 30 and 17 of 20. Two of its survivors were
+visible at the ports and now have tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test
+     - Result on a copy with the change
+   * - ``input_queue``, input 2: the cancel of a cell that moves up from the
+       queue in the same cycle no longer empties it (``pop_head ==
+       young_slot`` stuck at 0)
+     - ``backlog_cut``, the cut cells alone behind a full window
+     - fail, 16 errors, the first "output 2 carries cell 10626 from port 2,
+       which must not leave" (cycle 35,275), then cells of port 2 missing and
+       ``CELLS_OUT`` of output 2 off
+   * - ``ring_stop``, stop 5: a slot that only the second class 0 cell of the
+       window can claim is not claimable (``hit[1]`` stuck at 0 in
+       ``claimable``)
+     - ``contention``, the blocked oldest cell
+     - fail, 2 errors, "latency of cell 1769, port 5 to output 5, arrival
+       12316: 78 cycles, expected 7 + d = 30"
+
+The copy of the RTL carried each change in that one instance only, behind a
+plusarg of the copy, and was built with sign-off's Verilator command and
+``--no-assert``, as the mutants check builds it. Without the plusarg the same
+build passed ``backlog_cut`` and ``latency+contention``. The copy also
+printed the cycles in which a cancel met the move of its cell into the window.
+With the aimed triples this happened on inputs 1, 2, 3, 5 and 6, once each,
+and with the earlier phases of ``backlog_cut`` on inputs 0, 1, 2, 4 and 7.
+The meeting on input 2 in the earlier phases (class 1, cycle 25,783) led to no
+failure, in the copy as in the mutants check. A cancel aimed one cycle earlier
+or later met no such move on any input. The
+condition for the ``ring_stop`` change (a claim that only the second class 0
+cell can make) arose on stop 5 in the first of the four new rounds.
+
 Protocol model scenarios
 ------------------------
 
@@ -567,8 +636,9 @@ Results
      - Result
      - Run
    * - bench, 12 runs
-     - pass, 35.9 s of simulation in all on a loaded machine, 2,218 us of
-       simulated time (times per run below)
+     - pass, 45.4 s of simulation in all, 2,313 us of simulated time (times
+       per run below), over the 40 s that sign-off asks for
+
      - sign-off ``bench``
    * - bench, 12 runs, four states
      - pass
@@ -625,40 +695,40 @@ every run from seed 1, and the other seeds were given by hand with
      - Wall time
    * - ``workload``
      - 178 us
-     - 2.7 s
+     - 3.2 s
    * - ``latency+contention``
-     - 111 us (``latency`` 35 us)
-     - 1.8 s
+     - 141 us (``latency`` 35 us)
+     - 3.2 s
    * - ``errors``
      - 198 us
-     - 3.1 s
+     - 4.4 s
    * - ``axi+counter_clear``
      - 262 us (``axi`` 151 us)
-     - 5.4 s
+     - 4.9 s
    * - ``core_reset+reset_mid_traffic``
      - 138 us (``core_reset`` 91 us)
-     - 2.2 s
+     - 2.4 s
    * - ``axi_reset``
      - 46 us
-     - 0.6 s
+     - 0.9 s
    * - ``table_group``
      - 37 us
-     - 0.6 s
+     - 0.8 s
    * - ``far_slot``
      - 114 us
-     - 1.7 s
+     - 2.5 s
    * - ``scan_hold``
      - 42 us
-     - 0.7 s
+     - 1.0 s
    * - ``short_reset``
      - 164 us
-     - 2.6 s
+     - 3.6 s
    * - ``stuck_start``
      - 632 us
-     - 10.2 s
+     - 12.2 s
    * - ``backlog_cut``
-     - 296 us
-     - 4.4 s
+     - 361 us
+     - 6.3 s
 
 Weaknesses
 ----------
@@ -669,8 +739,7 @@ Weaknesses
   and clock-gate enables that lose their reset. Other draws add the slot phase
   after reset (not fixed by the specification), the ``young_hold`` timing of a
   single input and the first clause of the order rule, which never binds with
-  the oldest-first search (see the plan). A cancel that meets the pop of its
-  cell from the queue is caught by ``backlog_cut``.
+  the oldest-first search (see the plan).
 * Only ``counter_bits`` takes ``CELLS_OUT`` past 8,192, and sign-off does not
   run it, so mutants in bits 13 to 15 still survive there. A count of 32,768
   needs 524,288 cycles at one cell per slot, and the bench simulates about
@@ -719,6 +788,9 @@ Weaknesses
   clears, and on the earlier ``csr.sv`` it found 3 to 11 lost counts per
   seed.
 * Sign-off takes at most twelve runs, and the list is full, so a further test
-  must follow an existing run in its simulation. The runs took 35.9 s in all
-  on a loaded machine, against the 40 s that sign-off asks for, and
-  ``stuck_start`` alone takes more than a quarter of it.
+  must follow an existing run in its simulation. The runs took 45.4 s in all
+  (sign-off notes this as over 40 s), against 35.9 s for the same runs
+  without the two tests of the depth-2 survivors, which add 95 us of simulated
+  time. The machine ran the second measurement at 51 us of simulated time per
+  second against 62 before. ``stuck_start`` alone takes more than a quarter of
+  it.

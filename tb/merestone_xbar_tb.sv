@@ -183,6 +183,7 @@ module merestone_xbar_tb;
   logic [15:0] cell_other [MAX_CELLS];
   bit cell_either [MAX_CELLS];
   bit cell_exact [MAX_CELLS];
+  bit cell_yields [MAX_CELLS];
   bit cell_void [MAX_CELLS];
   bit cell_pending [MAX_CELLS];
   bit cell_sure [MAX_CELLS];
@@ -324,6 +325,7 @@ module merestone_xbar_tb;
     cell_other[id] = '0;
     cell_either[id] = 1'b0;
     cell_exact[id] = 1'b0;
+    cell_yields[id] = 1'b0;
     cell_void[id] = 1'b0;
     cell_pending[id] = 1'b0;
     cell_sure[id] = 1'b0;
@@ -362,6 +364,14 @@ module merestone_xbar_tb;
     int id;
     id = send(port, start, vcn);
     cell_exact[id] = 1'b1;
+    return id;
+  endfunction
+
+  // exact unless its input sends another cell in the slot that the cell would take
+  function automatic int send_yielding(int port, int start, int vcn);
+    int id;
+    id = send_exact(port, start, vcn);
+    cell_yields[id] = 1'b1;
     return id;
   endfunction
 
@@ -696,12 +706,15 @@ module merestone_xbar_tb;
     return earliest + ((slot_phase - earliest) % 16 + 16) % 16;
   endfunction
 
+  int input_sent [longint];
+
   function automatic void egress_identify(int o, int k, logic [31:0] data);
     int id;
     int p;
     int traffic_class;
     int latency;
     int expected;
+    longint key;
     logic [15:0] entry;
     logic [31:0] head;
     id = int'(data[23:0]);
@@ -745,17 +758,23 @@ module merestone_xbar_tb;
       fail($sformatf("output %0d carries cell %0d (port %0d, class %0d, arrival %0d) after a later one (arrival %0d)",
                      o, id, p, traffic_class, cell_arrival[id], last_order[o][p][traffic_class]));
     last_order[o][p][traffic_class] = cell_arrival[id];
+    input_sent[plan_key(p, egress_began[o])] = id;
     latency = egress_began[o] - cell_arrival[id];
     if (verbose) $display("cycle %0d: cell %0d, port %0d class %0d, arrival %0d, output %0d, latency %0d", egress_began[o], id, p, traffic_class, cell_arrival[id], o, latency);
     if (latency < 24)
       fail($sformatf("output %0d starts cell %0d %0d cycles after its header arrived, before the first allowed slot", o, id, latency));
     if (cell_exact[id]) begin
       expected = first_boundary(cell_arrival[id]) + 7 - cell_arrival[id];
-      if (latency != expected)
-        fail($sformatf("latency of cell %0d, port %0d to output %0d, arrival %0d: %0d cycles, expected 7 + d = %0d",
-                       id, p, o, cell_arrival[id], latency, expected));
-      if (latency > latency_worst) latency_worst = latency;
-      latency_checked++;
+      key = plan_key(p, cell_arrival[id] + expected);
+      if (cell_yields[id] && latency > expected && input_sent.exists(key) && input_sent[key] != id) begin
+        if (verbose) $display("cycle %0d: cell %0d yields its slot to cell %0d of its input", egress_began[o], id, input_sent[key]);
+      end else begin
+        if (latency != expected)
+          fail($sformatf("latency of cell %0d, port %0d to output %0d, arrival %0d: %0d cycles, expected 7 + d = %0d",
+                         id, p, o, cell_arrival[id], latency, expected));
+        if (latency > latency_worst) latency_worst = latency;
+        latency_checked++;
+      end
     end
     if (cell_fate[id] == F_MAYBE) resolve_maybe(id, 1'b1);
     egress_cell[o] = id;
@@ -3007,6 +3026,41 @@ module merestone_xbar_tb;
     if (early_start) void'(send_short(port, start + words, vcn, 16 - words));
   endfunction
 
+  // a cut cell waits alone in its queue behind a full window. the input before it in ring order
+  // keeps their shared output booked, so the window frees an entry only in the slot in which the
+  // ring starts at this input, at its visit in phase p, and the cut cell moves up two cycles later.
+  // each cancel is aimed at that cycle, and the triples move through the eight start stops
+  task automatic backlog_cut_alone(int traffic_class, int parity);
+    int first;
+    int boundary;
+    int words;
+    int start;
+    bit saturator;
+
+    for (int q = 0; q < 8; q++) begin
+      saturator = q % 2 == parity;
+      table_write(q, 8, make_entry(1'b1, 1'(traffic_class), 8'(1 << (saturator ? q : (q + 7) % 8)), 6'($urandom)));
+      table_write(q, 9, make_entry(1'b1, 1'(traffic_class), 8'(1 << q), 6'($urandom)));
+    end
+    first = cycle_now + 32 - ((cycle_now - slot_phase) % 16 + 16) % 16;
+    for (int q = 0; q < 8; q++) begin
+      if (q % 2 != parity) continue;
+      for (int s = 0; s < 19 * 8 + 6; s++) void'(send(q, first + 16 * s + q, 8));
+    end
+    for (int k = 0; k < 8; k++) begin
+      boundary = first + 16 * (6 + 19 * k);
+      for (int p = 0; p < 8; p++) begin
+        if (p % 2 == parity) continue;
+        words = 7 + (3 * k + p) % 8;
+        start = boundary + p - words;
+        void'(send(p, start - 32, 8));
+        void'(send(p, start - 16, 8));
+        cut_cell(p, start, 9, 1'((k + p) % 2), words);
+      end
+    end
+    drain(2000);
+  endtask
+
   task automatic run_backlog_cut();
     int first;
     int hot;
@@ -3069,6 +3123,10 @@ module merestone_xbar_tb;
           else void'(send(p, first + 16 * s + 8 * (s / 16) + p % 2, 7));
       drain(2000);
     end
+    check_counters(1'b0);
+
+    backlog_cut_alone(0, 0);
+    backlog_cut_alone(1, 1);
     check_counters(1'b0);
 
     // pairs of inputs fill their queues to 64 cells, so a cell slot lost to a cut would drop a cell
@@ -3290,6 +3348,32 @@ module merestone_xbar_tb;
     watch_report(round, traffic_class, output_b);
   endtask
 
+  // two inputs keep an output busy, and each other input sends one class 0 cell for it and then a
+  // cell every other slot for a free output of its own. the later cells are among the two oldest of
+  // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot
+  task automatic blocked_head_round(int round);
+    int busy_output;
+    int first;
+    int offset;
+
+    busy_output = 2 * round;
+    for (int p = 0; p < 8; p++) begin
+      table_write(p, 45, make_entry(1'b1, 1'b0, 8'(1 << busy_output), 6'($urandom)));
+      table_write(p, 46, make_entry(1'b1, 1'b0, 8'(1 << p), 6'($urandom)));
+    end
+    first = cycle_now + 8;
+    for (int p = 0; p < 8; p++) begin
+      offset = (5 * p + 7 * round) % 16;
+      if (p / 2 == round) begin
+        for (int s = 0; s < 10; s++) void'(send(p, first + 16 * s + offset, 45));
+      end else begin
+        void'(send(p, first + offset, 45));
+        for (int s = 1; s < 16; s += 2) void'(send_yielding(p, first + 16 * s + offset, 46));
+      end
+    end
+    drain(1500);
+  endtask
+
   task automatic run_contention();
     logic [7:0] hunting;
     int first;
@@ -3316,6 +3400,8 @@ module merestone_xbar_tb;
     contention_round(2, 0, 4, 0, 0, 4, 5, 32);
     contention_round(3, 1, 2, 0, 4, 5, 1, 40);
     contention_round(4, 1, 4, 6, 3, 2, 7, 32);
+    for (int o = 0; o < 8; o++) watched_inputs[o] = '0;
+    for (int round = 0; round < 4; round++) blocked_head_round(round);
     check_counters(1'b0);
   endtask
 
