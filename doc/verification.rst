@@ -638,7 +638,6 @@ Results
    * - bench, 12 runs
      - pass, 45.4 s of simulation in all, 2,313 us of simulated time (times
        per run below), over the 40 s that sign-off asks for
-
      - sign-off ``bench``
    * - bench, 12 runs, four states
      - pass
