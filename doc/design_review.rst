@@ -246,8 +246,9 @@ Results
        gives two M5.e markers.
      - rule report, reserved-track DRC
    * - R8
-     - Every depth from 2 to 6 carries the workload with no drop. Depth 4 is
-       chosen by size.
+     - Every depth from 2 to 6 carries the workload with no drop. Depth 2 is
+       nearest the requirements' size and is chosen (runs/synth_2.rst). The
+       bench's ``workload`` run loses no copy at depth 2.
      - runs/depth_study.rst
    * - R9
      - ``token_every_eight`` never fires. The pipeline model fails when the
@@ -264,20 +265,30 @@ Results
    * - R12
      - Gate-level runs from three random starts and from all ones pass on both
        netlists, and the four-state reset simulation finds no unknown output.
-     - sign-off gatesim (run full2), ``make reset-sim``
+       A core reset with full windows, far bookings and over 64 queued cells is
+       followed by a full-rate permutation at exact latency and exact counts.
+       Three counter gates without their reset term fail that run. The gates of
+       the queue stores, the ring token and the SRAM read register are written
+       before they are read after any reset, so their reset terms cannot be
+       seen at the ports.
+     - sign-off gatesim (run d2), ``make reset-sim``, bench
+       ``core_reset+reset_mid_traffic``
    * - R13
      - 51.99% starting utilization as defined.
      - check_floorplan.py in CI
    * - R14
-     - 60,528 cells counted as sign-off counts them, 62,938 in all, 83,825
-       placed after the tree, repair and fill. The planned size is corrected to
-       62,000.
-     - runs/synth_1.rst, run full2
+     - At depth 2, 55,088 cells with buffers and ties aside and 57,212 in all
+       by the synthesis report (sign-off's size check counts 57,202). The
+       planned size is corrected to about 55,000, and the sign-off limit of
+       62,000 is a ceiling. At depth 4 the counts were 60,528 and 62,938
+       (run full2).
+     - runs/synth_2.rst, run d2
    * - R15
-     - SRAM clock leads 0.66 to 0.84 ns (slow) and 0.31 to 0.36 ns (fast).
-       Worst SRAM input hold +0.189 ns (slow) and +0.099 ns (fast). Hold slack
-       at every corner 0.065 ns or more.
-     - runs/route_1.rst, run full2
+     - SRAM clock leads 0.658 to 0.801 ns (slow) and 0.314 to 0.361 ns
+       (fast), inside the flow's window of 0.55 to 0.9 ns at the slow corner.
+       Worst SRAM input hold +0.226 ns (slow) and +0.089 ns (fast, flow
+       figure). Hold slack at every corner 0.078 ns or more.
+     - runs/signoff_d2.rst, run d2
    * - R16
      - Port 0 stuck for about 4,400 slots. Every cell of the other ports leaves
        on its own entry, table accesses are answered within 20 cycles (bound
@@ -287,15 +298,16 @@ Results
    * - R17
      - Cells cut behind a full window with 5 to 10 cells ahead, and lone cells,
        never leave and are counted. Over 1,000 cells pass through the 64 cell
-       slots of each input. A cancel that meets the pop of its cell from the
-       queue is now caught as a mutant.
+       slots of each input. A cancel that meets the move of its cell into the
+       window is caught as a mutant at depth 4, and at depth 2 by a phase of
+       its own that aims cuts at that cycle on every input.
      - bench ``backlog_cut``, sign-off mutants
    * - R18
-     - With the skew in the uncertainty, the worst path between the clocks has
-       +0.124 ns of hold slack at the fast corner (into the scan lockup latch,
-       +0.135 ns between registers) and +1.570 ns of setup slack at the slow
-       one.
-     - run clean-2 (run full3: +0.100 ns and +1.813 ns)
+     - With the skew in the uncertainty, the worst path between the clock
+       domains' registers has +0.166 ns of hold slack at the fast corner and
+       +1.194 ns of setup slack at the slow one (run d2; +0.135 ns and
+       +1.570 ns at depth 4, run clean-2).
+     - run d2
    * - R19
      - ``bypass_out`` holds through the shift and gives the held word, then
        ``bypass_in`` two cycles late, once ``scan_en`` falls. The check failed

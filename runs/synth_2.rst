@@ -47,9 +47,9 @@ its queue tail.
    * - all
      - 63,545
      - 55,088
-   * - with buffers and ties (sign-off's ``synth_cells``)
+   * - with buffers and ties
      - 66,309
-     - 57,212
+     - 57,212 (sign-off's size check: 57,202)
 
 The netlist holds 16,759 registers and 1,096 clock gates. The counter clear
 fix costs the CSR unit about 480 cells, because each of the 40 outcome
