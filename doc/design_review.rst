@@ -274,7 +274,9 @@ Results
      - sign-off gatesim (run d2), ``make reset-sim``, bench
        ``core_reset+reset_mid_traffic``
    * - R13
-     - 51.99% starting utilization as defined.
+     - 52.03% starting utilization as defined at depth 2 (52.10% by the
+       floorplan check on the placed layout), and the die held to the outline
+       fixed at RTL freeze.
      - check_floorplan.py in CI
    * - R14
      - At depth 2, 55,088 cells with buffers and ties aside and 57,212 in all

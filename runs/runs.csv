@@ -11,4 +11,4 @@ full3,whole sign-off (skew budget in the SDC; bypass hold; reset stretch),4,6107
 clean-2,make signoff from a clean checkout (SIGNOFF PASS),4,61078,63435,1.167,0,0.073,0,0,die 5.5513 mm2; utilisation 55.70% after routing,signoff_clean2.rst
 handoff-d2,hand-off views read back (make handoff),2,55088,57212,1.103,0,0.078,,0 (reserved-track DRC),die 2842.56 x 1893.78 um; 55.86% after routing,handoff_d2.rst
 synth-2,synthesis,2,55088,57212,0.01,,,,,,synth_2.rst
-d2,whole sign-off of the depth-2 layout (extra DRC rules in),2,55088,57202,1.103,0,0.078,0,0 (extra0 part still running when recorded),die 5.3832 mm2; utilisation 55.86% after routing,signoff_d2.rst
+d2,whole sign-off of the depth-2 layout (extra DRC rules in),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_d2.rst
