@@ -1024,7 +1024,7 @@ module merestone_xbar_tb;
       if (sampled_arready === 1'b1) begin
         if (!s_axi_arvalid) fail("ARREADY without ARVALID");
         if (busy_before != 0) fail("ARREADY while a transfer is in progress");
-        if (s_axi_awvalid && s_axi_wvalid) fail("ARREADY while a write is waiting");
+        if (s_axi_awvalid || s_axi_wvalid) fail("ARREADY while a write is waiting");
         if (core_in_reset(k) || axi_in_reset(k)) fail("ARREADY during a reset");
         if (s_axi_arvalid && sampled_awready !== 1'b1) begin
           axi_busy = 2;
@@ -1342,9 +1342,10 @@ module merestone_xbar_tb;
     axi_point = $realtime;
   endtask
 
-  // a read and a write offered in the same cycle
-  task automatic master_together(input logic [11:0] address, input logic [31:0] value, output logic [31:0] data,
-                                 output logic [1:0] read_response, output logic [1:0] write_response);
+  // a read offered with a write, whose address or data may come first as in master_write
+  task automatic master_together(input logic [11:0] address, input logic [31:0] value, input int lead,
+                                 output logic [31:0] data, output logic [1:0] read_response,
+                                 output logic [1:0] write_response);
     bit write_taken;
     bit read_taken;
     bit write_done;
@@ -1357,8 +1358,8 @@ module merestone_xbar_tb;
     s_axi_wdata = value;
     s_axi_wstrb = 4'hF;
     s_axi_araddr = address;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
+    s_axi_awvalid = lead >= 0;
+    s_axi_wvalid = lead <= 0;
     s_axi_arvalid = 1'b1;
     write_taken = 1'b0;
     read_taken = 1'b0;
@@ -1394,6 +1395,10 @@ module merestone_xbar_tb;
         data = sampled_rdata;
       end
       #(drive_ns);
+      if (edges == ((lead < 0) ? -lead : lead)) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+      end
       if (write_taken) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
@@ -1449,7 +1454,7 @@ module merestone_xbar_tb;
       case (kind)
         ACCESS_WRITE: master_write(address, data, strobe, lead, hold, response, answered);
         ACCESS_READ: master_read(address, hold, read_data, response, answered);
-        default: master_together(address, data, read_data, response, second);
+        default: master_together(address, data, lead, read_data, response, second);
       endcase
       result_data[access_done % 64] = read_data;
       result_response[access_done % 64] = response;
@@ -1493,10 +1498,10 @@ module merestone_xbar_tb;
     axi_access(ACCESS_READ, address, 32'h0, 4'h0, 0, hold, data, response, second, answered);
   endtask
 
-  task automatic axi_together(input logic [11:0] address, input logic [31:0] value, output logic [31:0] data,
+  task automatic axi_together(input logic [11:0] address, input logic [31:0] value, input int lead, output logic [31:0] data,
                               output logic [1:0] read_response, output logic [1:0] write_response);
     bit answered;
-    axi_access(ACCESS_TOGETHER, address, value, 4'hF, 0, 0, data, read_response, write_response, answered);
+    axi_access(ACCESS_TOGETHER, address, value, 4'hF, lead, 0, data, read_response, write_response, answered);
   endtask
 
   // a read against the model
@@ -2156,14 +2161,23 @@ module merestone_xbar_tb;
     if (response !== OKAY || data !== 32'h0000_9abc) fail($sformatf("held table read gives %08h with %b", data, response));
 
     // a read and a write together: the write goes first
-    axi_together(ADDRESS_QUEUE_LIMIT, 32'h0000_0707, data, response, second_response);
+    axi_together(ADDRESS_QUEUE_LIMIT, 32'h0000_0707, 0, data, response, second_response);
     if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_0707)
       fail($sformatf("read with a write to QUEUE_LIMIT gives %08h (%b, %b), expected the new value", data, response, second_response));
-    axi_together(table_address(6, 33), 32'h0000_4321, data, response, second_response);
+    axi_together(table_address(6, 33), 32'h0000_4321, 0, data, response, second_response);
     if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_4321)
       fail($sformatf("read with a write to a table entry gives %08h (%b, %b), expected the new value", data, response, second_response));
-    axi_together(ADDRESS_ID, 32'h0, data, response, second_response);
+    axi_together(ADDRESS_ID, 32'h0, 0, data, response, second_response);
     if (data !== ID_VALUE) fail("read of ID together with a write to it changed");
+
+    // a write is waiting while either channel is valid, so a read offered with the data or the address
+    // alone waits for the whole write
+    axi_together(ADDRESS_QUEUE_LIMIT, 32'h0000_0909, -3, data, response, second_response);
+    if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_0909)
+      fail($sformatf("read offered with write data alone gives %08h (%b, %b), expected the new value", data, response, second_response));
+    axi_together(table_address(1, 50), 32'h0000_2468, 3, data, response, second_response);
+    if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_2468)
+      fail($sformatf("read offered with a write address alone gives %08h (%b, %b), expected the new value", data, response, second_response));
     reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
 
     // a table write meets lookups of the same entry
