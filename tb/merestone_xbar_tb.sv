@@ -3362,23 +3362,29 @@ module merestone_xbar_tb;
     watch_report(round, traffic_class, output_b);
   endtask
 
-  // two inputs keep an output busy, and each other input sends one class 0 cell for it and then a
-  // cell every other slot for a free output of its own. the later cells are among the two oldest of
-  // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot
+  // two inputs keep an output busy, and each other input sends one cell for it and then a cell
+  // every other slot for a free output of its own. the later cells are among the two oldest of
+  // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot.
+  // from round 4 on, the inputs alternate classes and the later cells arrive in the first two
+  // cycles of a slot, so they enter the second window entry with the nearest slot still closed to
+  // them while their input has a visit left in that slot
   task automatic blocked_head_round(int round);
     int busy_output;
     int first;
     int offset;
+    bit traffic_class;
 
-    busy_output = 2 * round;
+    busy_output = (round < 4) ? 2 * round : 2 * (round - 4) + 1;
     for (int p = 0; p < 8; p++) begin
-      table_write(p, 45, make_entry(1'b1, 1'b0, 8'(1 << busy_output), 6'($urandom)));
-      table_write(p, 46, make_entry(1'b1, 1'b0, 8'(1 << p), 6'($urandom)));
+      traffic_class = (round < 4) ? 1'b0 : 1'((p + round) % 2);
+      table_write(p, 45, make_entry(1'b1, traffic_class, 8'(1 << busy_output), 6'($urandom)));
+      table_write(p, 46, make_entry(1'b1, traffic_class, 8'(1 << p), 6'($urandom)));
     end
     first = cycle_now + 8;
+    if (round >= 4) first = cycle_now + 32 - ((cycle_now - slot_phase) % 16 + 16) % 16;
     for (int p = 0; p < 8; p++) begin
-      offset = (5 * p + 7 * round) % 16;
-      if (p / 2 == round) begin
+      offset = (round < 4) ? (5 * p + 7 * round) % 16 : round % 2;
+      if (p / 2 == round % 4) begin
         for (int s = 0; s < 10; s++) void'(send(p, first + 16 * s + offset, 45));
       end else begin
         void'(send(p, first + offset, 45));
@@ -3415,7 +3421,7 @@ module merestone_xbar_tb;
     contention_round(3, 1, 2, 0, 4, 5, 1, 40);
     contention_round(4, 1, 4, 6, 3, 2, 7, 32);
     for (int o = 0; o < 8; o++) watched_inputs[o] = '0;
-    for (int round = 0; round < 4; round++) blocked_head_round(round);
+    for (int round = 0; round < 8; round++) blocked_head_round(round);
     check_counters(1'b0);
   endtask
 
@@ -3489,7 +3495,7 @@ module merestone_xbar_tb;
         "counter_clear": run_counter_clear();
         "reset_mid_traffic": run_reset_mid_traffic();
         "contention": run_contention();
-        default: fail($sformatf("unknown test %s", test_name));
+          default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
 
