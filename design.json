@@ -33,7 +33,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency+contention", "+test=errors", "+test=axi+counter_clear", "+test=core_reset+reset_mid_traffic", "+test=axi_reset", "+test=table_group", "+test=far_slot", "+test=scan_hold", "+test=short_reset", "+test=stuck_start", "+test=backlog_cut"]
+    "plusargs": ["+test=workload", "+test=latency+contention", "+test=errors", "+test=axi+counter_clear", "+test=core_reset+reset_mid_traffic", "+test=axi_reset", "+test=table_group+cell_slots", "+test=far_slot", "+test=scan_hold", "+test=short_reset", "+test=stuck_start", "+test=backlog_cut"]
   },
   "spec": "doc/interface.rst",
   "model": "model/reference/switch_model.py",

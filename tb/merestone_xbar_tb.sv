@@ -2645,6 +2645,35 @@ module merestone_xbar_tb;
     check_counters(1'b0);
   endtask
 
+  // every input holds all 64 cell slots in class 0 while cells keep arriving, so each slot that is
+  // freed is taken again at once and queued behind the window. consecutive cells alternate between
+  // two bitmaps, so a queued cell whose stored bitmap follows a later lookup leaves on a wrong output.
+  // two-output cells at one per slot load every output twice over, and the 272 slots hold each
+  // queue full for more than 64 departures
+  task automatic run_cell_slots();
+    logic [7:0] hunting;
+    int first;
+
+    wait_sweep();
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_0040);
+    for (int p = 0; p < 8; p++) begin
+      table_write(p, 30, make_entry(1'b1, 1'b0, 8'(1 << p) | 8'(1 << ((p + 1) % 8)), 6'($urandom)));
+      table_write(p, 31, make_entry(1'b1, 1'b0, 8'(1 << p) | 8'(1 << ((p + 2) % 8)), 6'($urandom)));
+    end
+    hunting = '0;
+    for (int p = 0; p < 8; p++) hunting[p] = delin_state[p] != SYNC;
+    first = cycle_now + 8;
+    if (hunting != 0) first = acquire(hunting, 30, first);
+
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 272; s++) void'(send(p, first + 16 * s + p, 30 + s % 2));
+    drain(3000);
+    reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++)
+      if (count_low[p][DROP_FULL] < 64) fail($sformatf("port %0d dropped only %0d cells for a full queue", p, count_low[p][DROP_FULL]));
+  endtask
+
   // multicast load that books far slots
   task automatic run_far_slot();
     int first;
@@ -3485,6 +3514,7 @@ module merestone_xbar_tb;
       "scan_hold": run_scan_hold();
       "short_reset": run_short_reset();
       "contention": run_contention();
+      "cell_slots": run_cell_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3495,7 +3525,8 @@ module merestone_xbar_tb;
         "counter_clear": run_counter_clear();
         "reset_mid_traffic": run_reset_mid_traffic();
         "contention": run_contention();
-          default: fail($sformatf("unknown test %s", test_name));
+        "cell_slots": run_cell_slots();
+        default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
 
