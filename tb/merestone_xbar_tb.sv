@@ -3396,7 +3396,9 @@ module merestone_xbar_tb;
   // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot.
   // from round 4 on, the inputs alternate classes and the later cells arrive in the first two
   // cycles of a slot, so they enter the second window entry with the nearest slot still closed to
-  // them while their input has a visit left in that slot
+  // them while their input has a visit left in that slot. the two rounds of one class start the
+  // later cells in slots of opposite parity, so the nearest slot takes each of the four positions
+  // of the token
   task automatic blocked_head_round(int round);
     int busy_output;
     int first;
@@ -3417,7 +3419,8 @@ module merestone_xbar_tb;
         for (int s = 0; s < 10; s++) void'(send(p, first + 16 * s + offset, 45));
       end else begin
         void'(send(p, first + offset, 45));
-        for (int s = 1; s < 16; s += 2) void'(send_yielding(p, first + 16 * s + offset, 46));
+        for (int s = (round < 4) ? 1 : 1 + (round / 2) % 2; s < 16; s += 2)
+          void'(send_yielding(p, first + 16 * s + offset, 46));
       end
     end
     drain(1500);
