@@ -19,8 +19,9 @@ SRAM wrappers and ``ingress``) run in every simulation.
 Sign-off takes at most twelve runs. A run may therefore name a second test
 after a plus sign (``+test=axi+counter_clear``), which follows the first in the
 same simulation with a watchdog of its own. The sign-off runs
-``latency+contention``, ``axi+counter_clear`` and
-``core_reset+reset_mid_traffic`` each carry two tests of the table below.
+``latency+contention``, ``axi+counter_clear``,
+``core_reset+reset_mid_traffic`` and ``table_group+cell_slots`` each carry two
+tests of the table below.
 ``counter_bits`` is run by hand only, because it takes over a million cycles.
 
 Runs
@@ -59,7 +60,9 @@ Runs
        counting, no clear on read, clear by write. Table entries on every
        address bit. SLVERR for misaligned addresses and every partial strobe,
        DECERR for ten unlisted addresses. Address or data first, held
-       responses, a read and a write together. Table writes meeting lookups,
+       responses, a read and a write together. A read offered with the write
+       data alone, and with the write address alone, is taken only after the
+       write and returns the new value. Table writes meeting lookups,
        a counter clear meeting increments, a counter read while counting, table
        accesses under full lookup load and during the sweep.
      -
@@ -104,6 +107,17 @@ Runs
        staggered by 1 and 5 cycles, reversed, random, and with alternating
        lookup load. Every latency exact.
      - R1
+   * - ``cell_slots``
+     - Every input sends one class 0 cell per slot for 272 slots, alternating
+       two bitmaps of two outputs ({n, n + 1} and {n, n + 2}), at a class 0
+       limit of 64. Every output is asked for twice what it can carry, so each
+       queue fills its 64 cell slots and stays full for more than 64
+       departures. Every slot that is freed is then taken again by the next
+       cell and waits in the queue while a cell with the other bitmap is looked
+       up. Every copy is checked, at least 64 cells per port are dropped for a
+       full queue, and all counters are exact. Sign-off runs it after
+       ``table_group`` (``+test=table_group+cell_slots``).
+     -
    * - ``far_slot``
      - Aligned broadcasts every eight slots and staggered ones every four, which
        book far slots. Bursts that leave a young cell outside a full window.
@@ -153,10 +167,10 @@ Runs
        other class to free outputs at exact latency. Every slot of a contended
        output is judged as described under Contention. In four more rounds
        two inputs keep one output booked, and every other input sends one
-       class 0 cell for that output and then a class 0 cell every other slot
-       for a free output of its own (see Blocked oldest cell). Sign-off runs
-       it after ``latency`` in one simulation (``+test=latency+contention``),
-       because it allows twelve runs.
+       cell for that output and then a cell every other slot for a free
+       output of its own (see Blocked oldest cell), all in class 0. Four
+       further rounds alternate the classes over the inputs. Sign-off runs it after ``latency`` in one simulation
+       (``+test=latency+contention``), because it allows twelve runs.
      - R9
    * - ``scan_hold``
      - ``scan_en`` at 1 for 40, 64 and 12 cycles while ``bypass_in`` changes
@@ -553,17 +567,68 @@ The input may have only one cell in a slot, so the blocked cell may take the
 slot when it gets its output, and the later cell then leaves after it. No
 other delay is allowed.
 
-In the last four rounds of ``contention`` the blocked cell waits behind two
+In the last eight rounds of ``contention`` the blocked cell waits behind two
 inputs that send one cell per slot for its output for ten slots, and the later
 cells each arrive two slots apart, so each of them is the second cell of the
-window while the blocked cell waits.
+window while the blocked cell waits. In the first four of these rounds every
+input uses class 0. In the other four the inputs alternate between the classes,
+so every input that does not keep the output busy sends in each class at least
+once, and the later cells arrive in the first or second cycle of a slot. Such
+a cell is taken in the slot of its arrival and enters the second window entry
+at once, while the nearest slot is still closed to it because its first slot
+is one further. A stop that ignored the closed slot at its second visit in
+that slot would send the cell 16 cycles early. For the lowest inputs that
+visit comes before the cell is taken, so only the higher inputs can show it.
+The two rounds of each class start their later cells in slots of opposite
+parity, so the nearest slot of these cells takes all four positions of the
+token.
 
 Survivors of the depth-2 mutants check
 --------------------------------------
 
-Sign-off's mutants check of the default draw at depth 2 (seed 1, on the runs
-before the merge) caught 27 of 30 and 17 of 20. Two of its survivors were
-visible at the ports and now have tests.
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and asks for 26 and 14 caught. The draws after the new tests
+were run with ``signoff run signoff/merestone_xbar.toml --only
+lock,design,bench,mutants -j 3`` and the seed given, on the bench of the
+commit named. The run record of the depth-2 mutant draws lists every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - All
+     - Control
+   * - default (seed 1)
+     - run d2, before the tests of ``backlog_cut`` and ``contention`` for its
+       survivors
+     - 27 of 30
+     - 17 of 20
+   * - seed 2
+     - 3c218aa
+     - 24 of 30 (fail)
+     - 18 of 20
+   * - seed 2
+     - 08b25e3
+     - 25 of 30 (fail)
+     - 19 of 20
+   * - seed 2
+     - 8e88f31
+     - 25 of 30 (fail)
+     - 19 of 20
+   * - seed 3
+     - 08b25e3
+     - 26 of 30
+     - 19 of 20
+
+The default draw was not run again with the new tests.
+
+Five survivors of the seed 1 and seed 2 draws were visible at the ports and
+now have tests, though sign-off's mutant of the last one still survives (see
+below). Each was tried on a copy of the RTL outside the repository that
+carried the change in that one instance only, behind a plusarg of the copy, and
+was built with sign-off's Verilator command and ``--no-assert``, as the mutants
+check builds it. A build without the change passed every run named.
 
 .. list-table::
    :header-rows: 1
@@ -573,30 +638,129 @@ visible at the ports and now have tests.
      - Result on a copy with the change
    * - ``input_queue``, input 2: the cancel of a cell that moves up from the
        queue in the same cycle no longer empties it (``pop_head ==
-       young_slot`` stuck at 0)
+       young_slot`` stuck at 0), seed 1
      - ``backlog_cut``, the cut cells alone behind a full window
      - fail, 16 errors, the first "output 2 carries cell 10626 from port 2,
        which must not leave" (cycle 35,275), then cells of port 2 missing and
        ``CELLS_OUT`` of output 2 off
    * - ``ring_stop``, stop 5: a slot that only the second class 0 cell of the
        window can claim is not claimable (``hit[1]`` stuck at 0 in
-       ``claimable``)
+       ``claimable``), seed 1
      - ``contention``, the blocked oldest cell
      - fail, 2 errors, "latency of cell 1769, port 5 to output 5, arrival
        12316: 78 cycles, expected 7 + d = 30"
+   * - ``axi_slave``: a read is accepted while only ``s_axi_wvalid`` of a
+       write is 1 (``!s_axi_wvalid`` stuck at 1 in ``read_ready``), seed 2
+     - ``axi``, a read offered with the write data alone
+     - fail, 3 errors, "ARREADY while a write is waiting" (cycle 13,795),
+       "read of 004 taken before the write offered with it" and "read
+       offered with write data alone gives 00000707"
+   * - ``input_queue``, input 0: the bitmap of cell slot 0 is written in
+       every cycle (its clock gate enable stuck at 1), seed 2
+     - ``cell_slots``
+     - fail, 2 errors, "output 1 carries cell 1254 from port 0 outside its
+       bitmap 05" (cycle 8,587) and "cell 1254 from port 0 (arrival 6583)
+       reached outputs 01 of 05"
+   * - ``ring_stop``, stop 7: the hold of the second class 1 window entry is
+       ignored (``window_hold[3]`` stuck at 0 in ``held``), seed 2
+     - ``contention``, the blocked oldest cell in class 1
+     - fail, 4 errors, "output 7 starts cell 2083 23 cycles after its header
+       arrived, before the first allowed slot" (cycle 15,867), and the same
+       for cell 2231, with the hold ignored at all four token positions
 
-The copy of the RTL carried each change in that one instance only, behind a
-plusarg of the copy, and was built with sign-off's Verilator command and
-``--no-assert``, as the mutants check builds it. Without the plusarg the same
-build passed ``backlog_cut`` and ``latency+contention``. The copy also
-printed the cycles in which a cancel met the move of its cell into the window.
-With the aimed triples this happened on inputs 1, 2, 3, 5 and 6, once each,
-and with the earlier phases of ``backlog_cut`` on inputs 0, 1, 2, 4 and 7.
-The meeting on input 2 in the earlier phases (class 1, cycle 25,783) led to no
-failure, in the copy as in the mutants check. A cancel aimed one cycle earlier
-or later met no such move on any input. The
-condition for the ``ring_stop`` change (a claim that only the second class 0
-cell can make) arose on stop 5 in the first of the four new rounds.
+Sign-off's mutant of ``window_hold[3]`` ignores the hold only when the nearest
+slot has token position 1 (bit 1 of ``held``), and it survived the first seed 2
+run on 08b25e3. There the later cells of a class 1 round came every other slot
+from one parity, so their nearest slot took only two of the four positions in
+a round, and in that run neither class 1 round of input 7 gave position 1.
+From 8e88f31 the two rounds of each class start on opposite parities, and the
+second seed 2 run still kept the survivor. The mutants build of that run fails
+on it with ``+test=contention`` alone ("latency 23" for a cell of input 7) but
+passes ``latency+contention``, and the cause was not found. It stays a
+survivor that can be seen at the ports.
+
+For the seed 1 changes the copy also printed the cycles in which a cancel met
+the move of its cell into the window. With the aimed triples this happened on
+inputs 1, 2, 3, 5 and 6, once each, and with the earlier phases of
+``backlog_cut`` on inputs 0, 1, 2, 4 and 7. The meeting on input 2 in the
+earlier phases (class 1, cycle 25,783) led to no failure, in the copy as in the
+mutants check. A cancel aimed one cycle earlier or later met no such move on
+any input. The condition for the ``hit[1]`` change (a claim that only the
+second class 0 cell can make) arose on stop 5 in the first of the four rounds
+of the blocked oldest cell.
+
+The survivors that stay, by reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draws
+     - Reason
+   * - ``crossbar``: one bit of the OR of earlier inputs into an output lane
+       (bit 10 and bit 31)
+     - 1, 3
+     - The OR takes effect only when its own input is the source, and then
+       the earlier inputs give 0, because each output has one source per slot
+       (assertion ``output_booked_once``). Not visible at the ports.
+   * - ``csr``: ``CELLS_OUT`` of port 4, bit 13 stuck at 0
+     - 1
+     - Bits 13 to 15 of ``CELLS_OUT`` need 8,192 to 32,768 cells on one
+       output, 131,072 to 524,288 cycles at one cell per slot. Only
+       ``counter_bits``, run by hand, reaches them.
+   * - ``sram_port``, input 1: the read data pair is loaded in every cycle
+       (``!reset_n`` inverted in its clock gate enable)
+     - 1
+     - The macro changes its outputs only at a read, so every extra load takes
+       the word already held. Not visible at the ports.
+   * - Clock-gate enables that lose their reset term: the token register of
+       stop 0, the link of cell slot 3 of input 2, the bitmap of cell slot 33
+       of input 2
+     - 1, 2, 3
+     - Each of these registers is written before it is read after a reset,
+       and bookings left in the token return to free within four slots while
+       the ports ignore cells for the 256 cycles of the sweep.
+   * - ``clock_gate``, input 0: the link of cell slot 53 is clocked on the
+       falling edge
+     - 2
+     - The link is written half a cycle early with the same data, which comes
+       from registers. No link is read in the cycle in which it is written: a
+       pop reads the head while a write goes to the tail of a queue that holds
+       more than one cell, or to the stack, and a take from the stack excludes
+       a push onto it. Not visible at the ports.
+   * - ``input_queue``, input 2: ``young_hold`` stuck at 0
+     - 2
+     - The hold of a cell that moves up from the queue matters only until the
+       next slot boundary, at the next visit of its stop. An entry frees two
+       cycles after a visit (slot phase s or s + 8 of stop s), and a cell has a
+       hold only when it was taken in the slot of its arrival, no earlier than
+       phase 8. A cell that moves up after its take and before the second
+       visit therefore exists only at stop 7. Not visible at input 2.
+   * - ``input_queue``: ``young_hold`` set after every cycle without a take
+       (input 7), and loaded inverted (input 5)
+     - 2
+     - Visible: a cell that moves up from the queue in the slot after its
+       take, with a visit of its stop left, leaves one slot late. No test (see
+       Weaknesses).
+   * - ``slot_timer``: ``slot_phase`` leaves reset at 1
+     - 3
+     - The slot grid moves by one cycle. The specification fixes the grid only
+       after reset, and the bench learns it from the egress ports.
+   * - ``csr``: bit 27 of the held read data cleared while a table read waits
+       for its data
+     - 3
+     - The read data is written whole when the table data comes, before the
+       response. Not visible at the ports.
+   * - ``ring_stop``, stop 7: hold of the second class 1 window entry ignored
+       at token position 1
+     - 2
+     - Visible, and caught by ``contention`` run alone, but not in
+       ``latency+contention``. Cause not found.
+   * - ``ring_stop``, stop 4: ``usable`` inverted for class 0, output 3, one
+       slot position of four, in ``hit``
+     - 3
+     - Visible as a late cell of input 4 for output 3, or a slot booked with
+       no output. No test yet (see Weaknesses).
 
 Protocol model scenarios
 ------------------------
@@ -636,9 +800,10 @@ Results
      - Result
      - Run
    * - bench, 12 runs
-     - pass, 45.4 s of simulation in all, 2,313 us of simulated time (times
-       per run below), over the 40 s that sign-off asks for
-     - sign-off ``bench``
+     - pass, 36.6 s of simulation in all, 2,415 us of simulated time (times
+       per run below), under the 40 s that sign-off asks for on a lightly
+       loaded machine
+     - sign-off ``bench`` of the second seed 2 mutants run
    * - bench, 12 runs, four states
      - pass
      - ``make bench-four-state``
@@ -669,18 +834,17 @@ Results
      - ``latency``
    * - coverage
      - lines 99.76% (820 of 822), branches 99.42% (340 of 342), at depth 2
-       with the runs above
+       with the runs before ``cell_slots`` and the class 1 rounds of
+       ``contention`` (not repeated since)
      - sign-off ``coverage``
-   * - mutants, default draw, depth 4
-     - 28 of 30 and 17 of 20 caught (bars 26 and 14), not repeated at depth 2
-     - sign-off ``mutants``
-   * - mutants, draws 2 and 3, depth 4
-     - 25 of 30 (one short of the bar), 16 and 18 of 20, with the first eight
-       runs only (not repeated with twelve)
-     - sign-off ``mutants --seed``
+   * - mutants at depth 2, default draw and seeds 2 and 3
+     - default 27 of 30 and 17 of 20 (run d2, not repeated), seed 2 25 of 30 (fail) and 19 of 20, seed 3 26 of 30 and 19 of 20 (bars 26 and 14, see Survivors of the depth-2
+       mutants check)
+     - sign-off ``mutants``, run record of the depth-2 mutant draws
 
-The bench figures come from ``signoff run signoff/merestone_xbar.toml --only
-lock,design,bench -j 4`` at depth 2 with the runs above, and the run on the
+The bench figures come from the ``bench`` step of ``signoff run
+signoff/merestone_xbar.toml --only lock,design,bench,mutants --seed 2 -j 3``
+on commit 8e88f31 at depth 2 with the runs above, and the run on the
 earlier ``csr.sv`` from the same command, with ``--only design,bench``, on a
 copy of the tree that holds ``git show ceec252:rtl/csr.sv``. Sign-off runs
 every run from seed 1, and the other seeds were given by hand with
@@ -694,51 +858,69 @@ every run from seed 1, and the other seeds were given by hand with
      - Wall time
    * - ``workload``
      - 178 us
-     - 3.2 s
+     - 2.4 s
    * - ``latency+contention``
-     - 141 us (``latency`` 35 us)
-     - 3.2 s
+     - 172 us (``latency`` 35 us)
+     - 2.5 s
    * - ``errors``
      - 198 us
-     - 4.4 s
+     - 2.9 s
    * - ``axi+counter_clear``
-     - 262 us (``axi`` 151 us)
-     - 4.9 s
+     - 263 us (``axi`` 152 us)
+     - 3.8 s
    * - ``core_reset+reset_mid_traffic``
      - 138 us (``core_reset`` 91 us)
-     - 2.4 s
+     - 2.9 s
    * - ``axi_reset``
      - 46 us
-     - 0.9 s
-   * - ``table_group``
-     - 37 us
-     - 0.8 s
+     - 0.6 s
+   * - ``table_group+cell_slots``
+     - 107 us (``table_group`` 37 us)
+     - 1.6 s
    * - ``far_slot``
      - 114 us
-     - 2.5 s
+     - 1.6 s
    * - ``scan_hold``
      - 42 us
-     - 1.0 s
+     - 0.6 s
    * - ``short_reset``
      - 164 us
-     - 3.6 s
+     - 2.2 s
    * - ``stuck_start``
      - 632 us
-     - 12.2 s
+     - 9.2 s
    * - ``backlog_cut``
      - 361 us
      - 6.3 s
 
+The bench of 08b25e3, which differs only in the start slots of the later cells
+of the class 1 rounds, took 35.1 s in the seed 3 run and 37.6 s in the first
+seed 2 run. The bench of 677ca26, before ``cell_slots`` and the class 1
+rounds, took 35.0 s in a run a few minutes before the seed 3 run and 41 s in
+one under more load, so the load of the machine moves the total by more than
+the 1.6 s that the 102 us of the new tests cost at its usual rate.
+
 Weaknesses
 ----------
 
-* The mutants bar is met narrowly. Survivors of the default draw are the
-  crossbar's OR of one-hot sources, the rotation of the start stop (order
-  between inputs is free), the upper bits of ``CELLS_OUT`` (over 8,192 counts)
-  and clock-gate enables that lose their reset. Other draws add the slot phase
-  after reset (not fixed by the specification), the ``young_hold`` timing of a
-  single input and the first clause of the order rule, which never binds with
-  the oldest-first search (see the plan).
+* The mutants bar is met narrowly. Most survivors cannot be seen at the ports
+  (see Survivors of the depth-2 mutants check): the crossbar's OR of one-hot
+  sources, the upper bits of ``CELLS_OUT`` (over 8,192 counts), clock-gate
+  enables that lose their reset, the slot phase after reset (not fixed by the
+  specification), and at depth 4 the rotation of the start stop and the first
+  clause of the order rule, which never binds with the oldest-first search
+  (see the plan).
+* Three survivors can be seen at the ports and have no test. Two
+  ``young_hold`` mutants of seed 2 send a cell one slot late when it moves up
+  from its queue in the slot after its take, before the last visit of its
+  stop in that slot. A version of ``backlog_cut`` with complete cells in place
+  of the aimed cut cells left 11 of 32 of them 1 to 5 slots late on the
+  unchanged RTL, because the window entry did not always free at the aimed
+  visit. The specification fixes no latency for a cell that waited outside
+  the window, so the bench cannot require 7 + d there. The ``usable``
+  mutant of seed 3 (stop 4, class 0, output 3) needs exact-latency cells of
+  input 4 for output 3 in class 0, and ``latency`` sends each input to each
+  output in one class only.
 * Only ``counter_bits`` takes ``CELLS_OUT`` past 8,192, and sign-off does not
   run it, so mutants in bits 13 to 15 still survive there. A count of 32,768
   needs 524,288 cycles at one cell per slot, and the bench simulates about
@@ -787,9 +969,7 @@ Weaknesses
   clears, and on the earlier ``csr.sv`` it found 3 to 11 lost counts per
   seed.
 * Sign-off takes at most twelve runs, and the list is full, so a further test
-  must follow an existing run in its simulation. The runs took 45.4 s in all
-  (sign-off notes this as over 40 s), against 35.9 s for the same runs
-  without the two tests of the depth-2 survivors, which add 95 us of simulated
-  time. The machine ran the second measurement at 51 us of simulated time per
-  second against 62 before. ``stuck_start`` alone takes more than a quarter of
-  it.
+  must follow an existing run in its simulation. The runs take 2,415 us of
+  simulated time, and between 35 s and 45 s in all depending on the load of
+  the machine, so sign-off's 40 s is not met under load. ``stuck_start``
+  alone takes more than a quarter of it.
