@@ -1024,7 +1024,7 @@ module merestone_xbar_tb;
       if (sampled_arready === 1'b1) begin
         if (!s_axi_arvalid) fail("ARREADY without ARVALID");
         if (busy_before != 0) fail("ARREADY while a transfer is in progress");
-        if (s_axi_awvalid && s_axi_wvalid) fail("ARREADY while a write is waiting");
+        if (s_axi_awvalid || s_axi_wvalid) fail("ARREADY while a write is waiting");
         if (core_in_reset(k) || axi_in_reset(k)) fail("ARREADY during a reset");
         if (s_axi_arvalid && sampled_awready !== 1'b1) begin
           axi_busy = 2;
@@ -1342,9 +1342,10 @@ module merestone_xbar_tb;
     axi_point = $realtime;
   endtask
 
-  // a read and a write offered in the same cycle
-  task automatic master_together(input logic [11:0] address, input logic [31:0] value, output logic [31:0] data,
-                                 output logic [1:0] read_response, output logic [1:0] write_response);
+  // a read offered with a write, whose address or data may come first as in master_write
+  task automatic master_together(input logic [11:0] address, input logic [31:0] value, input int lead,
+                                 output logic [31:0] data, output logic [1:0] read_response,
+                                 output logic [1:0] write_response);
     bit write_taken;
     bit read_taken;
     bit write_done;
@@ -1357,8 +1358,8 @@ module merestone_xbar_tb;
     s_axi_wdata = value;
     s_axi_wstrb = 4'hF;
     s_axi_araddr = address;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
+    s_axi_awvalid = lead >= 0;
+    s_axi_wvalid = lead <= 0;
     s_axi_arvalid = 1'b1;
     write_taken = 1'b0;
     read_taken = 1'b0;
@@ -1394,6 +1395,10 @@ module merestone_xbar_tb;
         data = sampled_rdata;
       end
       #(drive_ns);
+      if (edges == ((lead < 0) ? -lead : lead)) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+      end
       if (write_taken) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
@@ -1449,7 +1454,7 @@ module merestone_xbar_tb;
       case (kind)
         ACCESS_WRITE: master_write(address, data, strobe, lead, hold, response, answered);
         ACCESS_READ: master_read(address, hold, read_data, response, answered);
-        default: master_together(address, data, read_data, response, second);
+        default: master_together(address, data, lead, read_data, response, second);
       endcase
       result_data[access_done % 64] = read_data;
       result_response[access_done % 64] = response;
@@ -1493,10 +1498,10 @@ module merestone_xbar_tb;
     axi_access(ACCESS_READ, address, 32'h0, 4'h0, 0, hold, data, response, second, answered);
   endtask
 
-  task automatic axi_together(input logic [11:0] address, input logic [31:0] value, output logic [31:0] data,
+  task automatic axi_together(input logic [11:0] address, input logic [31:0] value, input int lead, output logic [31:0] data,
                               output logic [1:0] read_response, output logic [1:0] write_response);
     bit answered;
-    axi_access(ACCESS_TOGETHER, address, value, 4'hF, 0, 0, data, read_response, write_response, answered);
+    axi_access(ACCESS_TOGETHER, address, value, 4'hF, lead, 0, data, read_response, write_response, answered);
   endtask
 
   // a read against the model
@@ -2156,14 +2161,23 @@ module merestone_xbar_tb;
     if (response !== OKAY || data !== 32'h0000_9abc) fail($sformatf("held table read gives %08h with %b", data, response));
 
     // a read and a write together: the write goes first
-    axi_together(ADDRESS_QUEUE_LIMIT, 32'h0000_0707, data, response, second_response);
+    axi_together(ADDRESS_QUEUE_LIMIT, 32'h0000_0707, 0, data, response, second_response);
     if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_0707)
       fail($sformatf("read with a write to QUEUE_LIMIT gives %08h (%b, %b), expected the new value", data, response, second_response));
-    axi_together(table_address(6, 33), 32'h0000_4321, data, response, second_response);
+    axi_together(table_address(6, 33), 32'h0000_4321, 0, data, response, second_response);
     if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_4321)
       fail($sformatf("read with a write to a table entry gives %08h (%b, %b), expected the new value", data, response, second_response));
-    axi_together(ADDRESS_ID, 32'h0, data, response, second_response);
+    axi_together(ADDRESS_ID, 32'h0, 0, data, response, second_response);
     if (data !== ID_VALUE) fail("read of ID together with a write to it changed");
+
+    // a write is waiting while either channel is valid, so a read offered with the data or the address
+    // alone waits for the whole write
+    axi_together(ADDRESS_QUEUE_LIMIT, 32'h0000_0909, -3, data, response, second_response);
+    if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_0909)
+      fail($sformatf("read offered with write data alone gives %08h (%b, %b), expected the new value", data, response, second_response));
+    axi_together(table_address(1, 50), 32'h0000_2468, 3, data, response, second_response);
+    if (response !== OKAY || second_response !== OKAY || data !== 32'h0000_2468)
+      fail($sformatf("read offered with a write address alone gives %08h (%b, %b), expected the new value", data, response, second_response));
     reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
 
     // a table write meets lookups of the same entry
@@ -2629,6 +2643,35 @@ module merestone_xbar_tb;
     end
     drain(1500);
     check_counters(1'b0);
+  endtask
+
+  // every input holds all 64 cell slots in class 0 while cells keep arriving, so each slot that is
+  // freed is taken again at once and queued behind the window. consecutive cells alternate between
+  // two bitmaps, so a queued cell whose stored bitmap follows a later lookup leaves on a wrong output.
+  // two-output cells at one per slot load every output twice over, and the 272 slots hold each
+  // queue full for more than 64 departures
+  task automatic run_cell_slots();
+    logic [7:0] hunting;
+    int first;
+
+    wait_sweep();
+    reg_write(ADDRESS_QUEUE_LIMIT, 32'h0000_0040);
+    for (int p = 0; p < 8; p++) begin
+      table_write(p, 30, make_entry(1'b1, 1'b0, 8'(1 << p) | 8'(1 << ((p + 1) % 8)), 6'($urandom)));
+      table_write(p, 31, make_entry(1'b1, 1'b0, 8'(1 << p) | 8'(1 << ((p + 2) % 8)), 6'($urandom)));
+    end
+    hunting = '0;
+    for (int p = 0; p < 8; p++) hunting[p] = delin_state[p] != SYNC;
+    first = cycle_now + 8;
+    if (hunting != 0) first = acquire(hunting, 30, first);
+
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 272; s++) void'(send(p, first + 16 * s + p, 30 + s % 2));
+    drain(3000);
+    reg_write(ADDRESS_QUEUE_LIMIT, QUEUE_LIMIT_RESET);
+    check_counters(1'b0);
+    for (int p = 0; p < 8; p++)
+      if (count_low[p][DROP_FULL] < 64) fail($sformatf("port %0d dropped only %0d cells for a full queue", p, count_low[p][DROP_FULL]));
   endtask
 
   // multicast load that books far slots
@@ -3348,27 +3391,36 @@ module merestone_xbar_tb;
     watch_report(round, traffic_class, output_b);
   endtask
 
-  // two inputs keep an output busy, and each other input sends one class 0 cell for it and then a
-  // cell every other slot for a free output of its own. the later cells are among the two oldest of
-  // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot
+  // two inputs keep an output busy, and each other input sends one cell for it and then a cell
+  // every other slot for a free output of its own. the later cells are among the two oldest of
+  // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot.
+  // from round 4 on, the inputs alternate classes and the later cells arrive in the first two
+  // cycles of a slot, so they enter the second window entry with the nearest slot still closed to
+  // them while their input has a visit left in that slot. the two rounds of one class start the
+  // later cells in slots of opposite parity, so the nearest slot takes each of the four positions
+  // of the token
   task automatic blocked_head_round(int round);
     int busy_output;
     int first;
     int offset;
+    bit traffic_class;
 
-    busy_output = 2 * round;
+    busy_output = (round < 4) ? 2 * round : 2 * (round - 4) + 1;
     for (int p = 0; p < 8; p++) begin
-      table_write(p, 45, make_entry(1'b1, 1'b0, 8'(1 << busy_output), 6'($urandom)));
-      table_write(p, 46, make_entry(1'b1, 1'b0, 8'(1 << p), 6'($urandom)));
+      traffic_class = (round < 4) ? 1'b0 : 1'((p + round) % 2);
+      table_write(p, 45, make_entry(1'b1, traffic_class, 8'(1 << busy_output), 6'($urandom)));
+      table_write(p, 46, make_entry(1'b1, traffic_class, 8'(1 << p), 6'($urandom)));
     end
     first = cycle_now + 8;
+    if (round >= 4) first = cycle_now + 32 - ((cycle_now - slot_phase) % 16 + 16) % 16;
     for (int p = 0; p < 8; p++) begin
-      offset = (5 * p + 7 * round) % 16;
-      if (p / 2 == round) begin
+      offset = (round < 4) ? (5 * p + 7 * round) % 16 : round % 2;
+      if (p / 2 == round % 4) begin
         for (int s = 0; s < 10; s++) void'(send(p, first + 16 * s + offset, 45));
       end else begin
         void'(send(p, first + offset, 45));
-        for (int s = 1; s < 16; s += 2) void'(send_yielding(p, first + 16 * s + offset, 46));
+        for (int s = (round < 4) ? 1 : 1 + (round / 2) % 2; s < 16; s += 2)
+          void'(send_yielding(p, first + 16 * s + offset, 46));
       end
     end
     drain(1500);
@@ -3401,7 +3453,7 @@ module merestone_xbar_tb;
     contention_round(3, 1, 2, 0, 4, 5, 1, 40);
     contention_round(4, 1, 4, 6, 3, 2, 7, 32);
     for (int o = 0; o < 8; o++) watched_inputs[o] = '0;
-    for (int round = 0; round < 4; round++) blocked_head_round(round);
+    for (int round = 0; round < 8; round++) blocked_head_round(round);
     check_counters(1'b0);
   endtask
 
@@ -3465,6 +3517,7 @@ module merestone_xbar_tb;
       "scan_hold": run_scan_hold();
       "short_reset": run_short_reset();
       "contention": run_contention();
+      "cell_slots": run_cell_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3475,6 +3528,7 @@ module merestone_xbar_tb;
         "counter_clear": run_counter_clear();
         "reset_mid_traffic": run_reset_mid_traffic();
         "contention": run_contention();
+        "cell_slots": run_cell_slots();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
