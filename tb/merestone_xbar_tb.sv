@@ -3159,7 +3159,7 @@ module merestone_xbar_tb;
   localparam int WAIT_SLOTS = 8;
   localparam int WATCHED_MAX = 64;
 
-  logic [7:0] watched_inputs [8];
+  logic [7:0] watched_inputs [8] = '{default: '0};
   bit watched_start [8];
   int watched_due_slots [8];
   int watched_cells [8][WATCHED_MAX];
