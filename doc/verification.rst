@@ -805,8 +805,12 @@ Results
        loaded machine
      - sign-off ``bench`` of the second seed 2 mutants run
    * - bench, 12 runs, four states
-     - pass
+     - pass, every run with ``BENCH PASS`` on the bench of d8903c2
      - ``make bench-four-state``
+   * - gate-level runs of sign-off on the clean-3 netlists, bench of 3c218aa
+     - fail, every run of both netlists within a few microseconds ("output 0
+       carries cell 63 in slot 634, which no contending input sent")
+     - sign-off ``gatesim`` in run clean-3
    * - ``counter_clear`` on the RTL with ``csr.sv`` of ceec252, which lost an
        event meeting a clear of another counter
      - fail, 4 counts one short ("counter at 100 reads 0000006f, expected 112
@@ -902,6 +906,14 @@ the 1.6 s that the 102 us of the new tests cost at its usual rate.
 
 Weaknesses
 ----------
+
+* The contention monitor judged an output whenever its watch list for that
+  output was not zero, and the list had no value until the contention run set
+  it. Verilator starts the RTL runs from zeros, so they passed, but sign-off's
+  gate-level runs start the bench's variables from random values and from
+  ones, and every run failed in run clean-3. The list now starts at zero
+  (ec23571). The four-state simulator, where the list started unknown, was not
+  run on that bench before the clean run.
 
 * The mutants bar is met narrowly. Most survivors cannot be seen at the ports
   (see Survivors of the depth-2 mutants check): the crossbar's OR of one-hot
