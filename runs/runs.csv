@@ -12,3 +12,5 @@ clean-2,make signoff from a clean checkout (SIGNOFF PASS),4,61078,63435,1.167,0,
 handoff-d2,hand-off views read back (make handoff),2,55088,57212,1.103,0,0.078,,0 (reserved-track DRC),die 2842.56 x 1893.78 um; 55.86% after routing,handoff_d2.rst
 synth-2,synthesis,2,55088,57212,0.01,,,,,,synth_2.rst
 d2,whole sign-off of the depth-2 layout (extra DRC rules in),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_d2.rst
+clean-3,make signoff and make handoff from a clean checkout of 3c218aa (SIGNOFF FAIL: gatesim only; bench fault),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_clean3.rst
+gatesim-clean3,gate-level runs of the fixed bench (d8903c2) on the clean-3 netlists (PASS),2,55088,57202,,,,,,,signoff_clean3.rst
