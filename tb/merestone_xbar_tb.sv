@@ -707,6 +707,7 @@ module merestone_xbar_tb;
   endfunction
 
   int input_sent [longint];
+  int cell_began [int];
 
   function automatic void egress_identify(int o, int k, logic [31:0] data);
     int id;
@@ -751,6 +752,7 @@ module merestone_xbar_tb;
       return;
     end
     cell_seen[id][o] = 1'b1;
+    if (!cell_began.exists(id)) cell_began[id] = egress_began[o];
     if (head !== egress_header(cell_header[id], entry[5:0]))
       fail($sformatf("output %0d header of cell %0d: %08h, expected %08h", o, id, head, egress_header(cell_header[id], entry[5:0])));
     traffic_class = int'(entry[14]);
@@ -3391,6 +3393,12 @@ module merestone_xbar_tb;
     watch_report(round, traffic_class, output_b);
   endtask
 
+  int rotation_votes [8] = '{default: 0};
+
+  function automatic int slot_index(int k);
+    return (k - slot_phase) / SLOT_CYCLES;
+  endfunction
+
   // two inputs keep an output busy, and each other input sends one cell for it and then a cell
   // every other slot for a free output of its own. the later cells are among the two oldest of
   // their class, so each leaves at 7 + d unless the blocked cell of its input takes that slot.
@@ -3404,6 +3412,7 @@ module merestone_xbar_tb;
     int first;
     int offset;
     bit traffic_class;
+    int blocked [8];
 
     busy_output = (round < 4) ? 2 * round : 2 * (round - 4) + 1;
     for (int p = 0; p < 8; p++) begin
@@ -3415,13 +3424,59 @@ module merestone_xbar_tb;
     if (round >= 4) first = cycle_now + 32 - ((cycle_now - slot_phase) % 16 + 16) % 16;
     for (int p = 0; p < 8; p++) begin
       offset = (round < 4) ? (5 * p + 7 * round) % 16 : round % 2;
+      blocked[p] = 0;
       if (p / 2 == round % 4) begin
         for (int s = 0; s < 10; s++) void'(send(p, first + 16 * s + offset, 45));
       end else begin
-        void'(send(p, first + offset, 45));
+        blocked[p] = send(p, first + offset, 45);
         for (int s = (round < 4) ? 1 : 1 + (round / 2) % 2; s < 16; s += 2)
           void'(send_yielding(p, first + 16 * s + offset, 46));
       end
+    end
+    drain(1500);
+
+    // the slot in which each blocked cell left gives the turn of the start stop
+    if (round >= 4)
+      for (int p = 0; p < 8; p++)
+        if (blocked[p] != 0 && cell_began.exists(blocked[p]))
+          rotation_votes[((slot_index(cell_began[blocked[p]] - 7) - p) % 8 + 8) % 8]++;
+  endtask
+
+  // the blocked cells arrive one slot apart in ring order from the input after the busy pair, each two
+  // slots after the slot whose booking the start stop at its input made, so each waits six slots for
+  // its next turn and none is reached from a start stop before its own. its later cells in those six
+  // slots are then the second cell of the window, and the two parities of a pair of rounds give their
+  // nearest slot all four positions of the token
+  task automatic aligned_blocked_round(int round, int vcn, bit traffic_class, int busy_input, int busy_output, int shift,
+                                       int parity);
+    int rotation;
+    int first;
+    int start;
+    int port;
+    int offset;
+
+    rotation = 0;
+    for (int r = 1; r < 8; r++)
+      if (rotation_votes[r] > rotation_votes[rotation]) rotation = r;
+    $display("contention round %0d: start stop turn %0d from the blocked cells of rounds 4 to 7 (%0d of %0d)", round, rotation,
+             rotation_votes[rotation], rotation_votes.sum());
+    if (parity == 0)
+      for (int p = 0; p < 8; p++) begin
+        table_write(p, vcn, make_entry(1'b1, traffic_class, 8'(1 << busy_output), 6'($urandom)));
+        table_write(p, vcn + 1, make_entry(1'b1, traffic_class, 8'(1 << ((p + shift) % 8)), 6'($urandom)));
+      end
+    first = cycle_now + 7 * SLOT_CYCLES - ((cycle_now - slot_phase) % 16 + 16) % 16;
+    first += SLOT_CYCLES * (((rotation + busy_input - slot_index(first)) % 8 + 8) % 8);
+    offset = round % 2;
+
+    // the busy pair books the output ahead of the blocked cells
+    for (int s = 0; s < 10; s++)
+      for (int p = busy_input; p < busy_input + 2; p++) void'(send(p % 8, first + 16 * (s - 5) + offset, vcn));
+    for (int i = 0; i < 6; i++) begin
+      port = (busy_input + 2 + i) % 8;
+      start = first + 16 * i + offset;
+      void'(send(port, start, vcn));
+      for (int s = 1 + parity; s < 6; s += 2) void'(send_yielding(port, start + 16 * s, vcn + 1));
     end
     drain(1500);
   endtask
@@ -3454,6 +3509,12 @@ module merestone_xbar_tb;
     contention_round(4, 1, 4, 6, 3, 2, 7, 32);
     for (int o = 0; o < 8; o++) watched_inputs[o] = '0;
     for (int round = 0; round < 8; round++) blocked_head_round(round);
+
+    // later cells one output down in class 0, and on their own output in class 1
+    aligned_blocked_round(8, 47, 1'b0, 0, 0, 7, 0);
+    aligned_blocked_round(9, 47, 1'b0, 0, 0, 7, 1);
+    aligned_blocked_round(10, 49, 1'b1, 2, 3, 0, 0);
+    aligned_blocked_round(11, 49, 1'b1, 2, 3, 0, 1);
     check_counters(1'b0);
   endtask
 
