@@ -169,7 +169,9 @@ Runs
        two inputs keep one output booked, and every other input sends one
        cell for that output and then a cell every other slot for a free
        output of its own (see Blocked oldest cell), all in class 0. Four
-       further rounds alternate the classes over the inputs. Sign-off runs it after ``latency`` in one simulation
+       further rounds alternate the classes over the inputs, and four more
+       time each blocked cell to the turn of its input's start stop, two in
+       each class. Sign-off runs it after ``latency`` in one simulation
        (``+test=latency+contention``), because it allows twelve runs.
      - R9
    * - ``scan_hold``
@@ -580,8 +582,33 @@ is one further. A stop that ignored the closed slot at its second visit in
 that slot would send the cell 16 cycles early. For the lowest inputs that
 visit comes before the cell is taken, so only the higher inputs can show it.
 The two rounds of each class start their later cells in slots of opposite
-parity, so the nearest slot of these cells takes all four positions of the
-token.
+parity.
+
+In these eight rounds the blocked cell of an input leaves when the start stop
+reaches its input, or an input before it in ring order whose own blocked cell
+has already left. How long the later cells sit in the second window entry
+therefore depends on where the round starts in the eight-slot rotation of the
+start stop, which runs on from reset, and a round can start just before the
+turn of an input, so that none of its later cells meets the blocked cell.
+Which inputs get long waits thus changes with the length of the runs before
+``contention``.
+
+Four further rounds take the rotation out of the stimulus. After each of the
+rounds with aligned arrivals (4 to 7), the bench notes the slot in which each
+blocked cell left, less the number of its input, modulo 8, and takes the most
+frequent value as the turn of the start stop. Only the timing of the cells
+depends on it, never a check. In each further round the two busy inputs start
+five slots ahead, and the other six inputs send their blocked cells one slot
+apart, in ring order from the input after the busy pair, each two slots after
+the slot whose booking its input's start stop made. Each blocked cell then
+waits six slots for the next turn, and none is reached from a start stop before
+its own, because the busy pair lies between. The later cells follow in the
+first two cycles of every other slot inside those six slots, from the first
+slot in one round of a pair and from the second in the other, so their nearest
+slots take all four token positions in each class. In class 0 (rounds 8 and 9,
+inputs 0 and 1 busy on output 0) each later cell goes to the output below its
+input's own, and in class 1 (rounds 10 and 11, inputs 2 and 3 busy on output
+3) to its input's own output.
 
 Survivors of the depth-2 mutants check
 --------------------------------------
@@ -620,8 +647,21 @@ commit named. The run record of the depth-2 mutant draws lists every run.
      - 08b25e3
      - 26 of 30
      - 19 of 20
+   * - seed 3
+     - f5b3d20
+     - 26 of 30
+     - 19 of 20
+   * - seed 2
+     - 631648c
+     - 26 of 30
+     - 19 of 20
+   * - seed 3
+     - 631648c
+     - 27 of 30
+     - 19 of 20
 
-The default draw was not run again with the new tests.
+The default draw was not run again with the new tests. The runs on 631648c
+were made at the same time with ``-j 2`` each.
 
 Five survivors of the seed 1 and seed 2 draws were visible at the ports and
 now have tests, though sign-off's mutant of the last one still survives (see
@@ -676,8 +716,35 @@ a round, and in that run neither class 1 round of input 7 gave position 1.
 From 8e88f31 the two rounds of each class start on opposite parities, and the
 second seed 2 run still kept the survivor. The mutants build of that run fails
 on it with ``+test=contention`` alone ("latency 23" for a cell of input 7) but
-passes ``latency+contention``, and the cause was not found. It stays a
-survivor that can be seen at the ports.
+passed ``latency+contention``. The cause was the start stop's rotation (see
+Blocked oldest cell), which ``latency`` moves against the rounds. The rounds
+timed to the start stop's turn (631648c) catch it, and the ``usable`` survivor
+of seed 3, in sign-off's own mutants check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test
+     - Result in the mutants check on 631648c
+   * - ``ring_stop``, stop 7: the hold of the second class 1 window entry is
+       ignored when the nearest slot has token position 1, seed 2 survivor 31
+     - ``contention``, rounds 10 and 11
+     - fail, 2 errors, "output 7 starts cell 2417 23 cycles after its header
+       arrived, before the first allowed slot" (cycle 21,227) and "latency of
+       cell 2417, port 7 to output 7, arrival 21203: 23 cycles, expected 7 +
+       d = 39"
+   * - ``ring_stop``, stop 4: output 3 of ``usable`` inverted for class 0 at
+       token position 2, in the claim of the second class 0 window entry,
+       seed 3 survivor 16
+     - ``contention``, rounds 8 and 9
+     - fail, 1 error, "latency of cell 2372, port 4 to output 3, arrival
+       20244: 54 cycles, expected 7 + d = 38" (cycle 20,299)
+
+The ``usable`` mutant acts only on the second window entry, so ``latency``,
+whose cells sit in the first entry, cannot show it. A version of ``latency``
+that sent every input to every output in both classes in four slots in a row
+passed on it and was not kept.
 
 For the seed 1 changes the copy also printed the cycles in which a cancel met
 the move of its cell into the window. With the aimed triples this happened on
@@ -739,9 +806,11 @@ The survivors that stay, by reason:
    * - ``input_queue``: ``young_hold`` set after every cycle without a take
        (input 7), and loaded inverted (input 5)
      - 2
-     - Visible: a cell that moves up from the queue in the slot after its
-       take, with a visit of its stop left, leaves one slot late. No test (see
-       Weaknesses).
+     - Visible: a cell that moves up from its queue into the window with a
+       visit of its stop left in that slot leaves one slot late. The
+       specification fixes no latency for a cell that waited
+       outside the window, and the wait bound is not reached (see
+       Weaknesses). No test.
    * - ``slot_timer``: ``slot_phase`` leaves reset at 1
      - 3
      - The slot grid moves by one cycle. The specification fixes the grid only
@@ -751,16 +820,6 @@ The survivors that stay, by reason:
      - 3
      - The read data is written whole when the table data comes, before the
        response. Not visible at the ports.
-   * - ``ring_stop``, stop 7: hold of the second class 1 window entry ignored
-       at token position 1
-     - 2
-     - Visible, and caught by ``contention`` run alone, but not in
-       ``latency+contention``. Cause not found.
-   * - ``ring_stop``, stop 4: ``usable`` inverted for class 0, output 3, one
-       slot position of four, in ``hit``
-     - 3
-     - Visible as a late cell of input 4 for output 3, or a slot booked with
-       no output. No test yet (see Weaknesses).
 
 Protocol model scenarios
 ------------------------
@@ -842,8 +901,9 @@ Results
        ``contention`` (not repeated since)
      - sign-off ``coverage``
    * - mutants at depth 2, default draw and seeds 2 and 3
-     - default 27 of 30 and 17 of 20 (run d2, not repeated), seed 2 25 of 30 (fail) and 19 of 20, seed 3 26 of 30 and 19 of 20 (bars 26 and 14, see Survivors of the depth-2
-       mutants check)
+     - default 27 of 30 and 17 of 20 (run d2, not repeated), seed 2 26 of 30
+       and 19 of 20, seed 3 27 of 30 and 19 of 20, both on the bench of
+       631648c (bars 26 and 14, see Survivors of the depth-2 mutants check)
      - sign-off ``mutants``, run record of the depth-2 mutant draws
 
 The bench figures come from the ``bench`` step of ``signoff run
@@ -922,17 +982,24 @@ Weaknesses
   specification), and at depth 4 the rotation of the start stop and the first
   clause of the order rule, which never binds with the oldest-first search
   (see the plan).
-* Three survivors can be seen at the ports and have no test. Two
-  ``young_hold`` mutants of seed 2 send a cell one slot late when it moves up
-  from its queue in the slot after its take, before the last visit of its
-  stop in that slot. A version of ``backlog_cut`` with complete cells in place
-  of the aimed cut cells left 11 of 32 of them 1 to 5 slots late on the
-  unchanged RTL, because the window entry did not always free at the aimed
-  visit. The specification fixes no latency for a cell that waited outside
-  the window, so the bench cannot require 7 + d there. The ``usable``
-  mutant of seed 3 (stop 4, class 0, output 3) needs exact-latency cells of
-  input 4 for output 3 in class 0, and ``latency`` sends each input to each
-  output in one class only.
+* Two survivors of seed 2 can be seen at the ports and have no test. The
+  ``young_hold`` mutants of inputs 7 and 5 keep a cell from the nearest slot,
+  although that is already its first allowed slot, when it moves up from its
+  queue into the window with a visit of its stop left in that slot. At input
+  7 this is the last cell taken, in any slot after that of its take, and at
+  input 5 a cell taken in the slot after its arrival. The cell leaves one
+  slot late. Such a cell was not among the two oldest of its class when it
+  arrived, and the specification gives it no latency. 7 + d holds only with
+  no contention, and the bench's reading under Blocked oldest cell covers
+  only cells that enter the window as they arrive. The wait bound is the one
+  limit that applies, and only while every waiting cell of the input wants
+  one output. Under contention such an input gets the output at its turn, in
+  the newest of the four future slots, which the hold does not cover, and
+  without contention one slot of delay stays far inside the eight slots. A
+  version of ``backlog_cut`` with complete cells in place of the aimed cut
+  cells also left 11 of 32 of them 1 to 5 slots late on the unchanged RTL,
+  because the window entry did not always free at the aimed visit. No check
+  at the ports follows from the specification, so the two stay listed.
 * Only ``counter_bits`` takes ``CELLS_OUT`` past 8,192, and sign-off does not
   run it, so mutants in bits 13 to 15 still survive there. A count of 32,768
   needs 524,288 cycles at one cell per slot, and the bench simulates about

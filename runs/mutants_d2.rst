@@ -161,3 +161,58 @@ Commit e51e9c9 (the class 1 rounds without ``cell_slots``) was not run through
 sign-off on its own. Its runs are those of 677ca26, which passed, apart from
 ``latency+contention``, whose code and random sequence equal those of 08b25e3,
 which passed.
+
+Blocked oldest cell timed to the start stop's turn
+--------------------------------------------------
+
+Two ``ring_stop`` survivors, seed 2 survivor 31 and seed 3 survivor 16, act
+only on the second window entry of one class at one token position. Survivor
+31 ignores the hold of the second class 1 entry of stop 7 when the nearest
+slot has position 1. In sign-off's mutated netlist, survivor 16 inverts bit 3
+(output 3) of ``usable`` for class 0 and position 2 of stop 4 in the ``hit``
+term of the second class 0 entry alone, whose ``eligible`` is the entry's
+bitmap less that of the first entry. A cell without contention sits in the
+first entry, so ``latency`` cannot show survivor 16. A version of ``latency``
+that added full-rate permutations, every shift in both classes for four slots
+in a row (22 us more), passed on that mutant in the mutants build of the seed 3
+run on f5b3d20 and was not kept.
+
+Both need a later cell in the second entry behind a blocked oldest cell. The
+blocked cell leaves when the start stop reaches its input, or an input before
+it whose own blocked cell has already left, so the slots for which a later cell
+meets it depend on where the round starts in the start stop's rotation. That
+rotation runs on from reset, and ``latency`` ahead of ``contention`` moves it.
+This is why survivor 31 was caught by ``contention`` alone but not in
+``latency+contention``.
+
+``contention`` now learns the turn of the start stop from the slots in which
+the blocked cells of rounds 4 to 7 left, and four more rounds send each blocked
+cell two slots after its input's turn, in ring order from the input after the
+busy pair. The later cells then sit in the second entry for six slots, and
+over the two rounds of each class their nearest slots take all four
+positions. Class 0 later cells go to the output below their input's own (input
+4 to output 3), and class 1 later cells to their own output. The learned turn
+sets only the timing of the cells, never a check (631648c). The new rounds
+were first built with the mutated netlists of seeds 2 and 3, on a bench that
+still held the ``latency`` version above and wrote the tables of the new
+rounds in each round. They failed on both mutants, in ``latency+contention``
+from bench seed 1 and one other seed and in ``contention`` alone, and passed
+with no mutant. In the new sign-off runs, the
+mutants check reports:
+
+.. code-block:: text
+
+   runs/16.log (seed 3, latency+contention):
+   BENCH ERROR contention cycle 20299: latency of cell 2372, port 4 to output 3, arrival 20244: 54 cycles, expected 7 + d = 38
+   runs/31.log (seed 2, latency+contention):
+   BENCH ERROR contention cycle 21227: output 7 starts cell 2417 23 cycles after its header arrived, before the first allowed slot
+   BENCH ERROR contention cycle 21227: latency of cell 2417, port 7 to output 7, arrival 21203: 23 cycles, expected 7 + d = 39
+
+The two ``young_hold`` survivors of seed 2 (16 and 24) get no test. They keep a
+cell from the nearest slot, which is already its first allowed slot, when it
+moves up from its queue into the window with a visit of its stop left. Such a
+cell was not among the two oldest of its class when it arrived, and the
+interface specification gives it no latency. The wait bound applies only while
+every waiting cell of the input wants one output, and the input then gets the
+output at its turn in the newest of the four future slots, which the hold does
+not cover. The verification document gives the full reason.
