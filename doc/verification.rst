@@ -859,10 +859,12 @@ Results
      - Result
      - Run
    * - bench, 12 runs
-     - pass, 36.6 s of simulation in all, 2,415 us of simulated time (times
-       per run below), under the 40 s that sign-off asks for on a lightly
-       loaded machine
-     - sign-off ``bench`` of the second seed 2 mutants run
+     - pass, 42.4 s of simulation in all, 2,442 us of simulated time (times
+       per run below), over the 40 s that sign-off asks for, with another
+       long run loading the machine (36.6 s for the bench of 8e88f31 on a
+       lighter load)
+     - ``signoff run signoff/merestone_xbar.toml --only lock,design,bench
+       -j 3`` on 631648c
    * - bench, 12 runs, four states
      - pass, every run with ``BENCH PASS`` on the bench of d8903c2
      - ``make bench-four-state``
@@ -912,50 +914,65 @@ on commit 8e88f31 at depth 2 with the runs above, and the run on the
 earlier ``csr.sv`` from the same command, with ``--only design,bench``, on a
 copy of the tree that holds ``git show ceec252:rtl/csr.sv``. Sign-off runs
 every run from seed 1, and the other seeds were given by hand with
-``+seed=N`` to the sign-off build. The wall times per run were these:
+``+seed=N`` to the sign-off build. The wall times per run were these, and
+those of the bench of 631648c in ``signoff run signoff/merestone_xbar.toml
+--only lock,design,bench -j 3``, where only ``latency+contention`` is longer:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Simulated
-     - Wall time
+     - Wall time, 8e88f31
+     - Wall time, 631648c
    * - ``workload``
      - 178 us
      - 2.4 s
+     - 3.0 s
    * - ``latency+contention``
-     - 172 us (``latency`` 35 us)
+     - 172 us (``latency`` 35 us), 199 us on 631648c
      - 2.5 s
+     - 3.8 s
    * - ``errors``
      - 198 us
      - 2.9 s
+     - 3.2 s
    * - ``axi+counter_clear``
      - 263 us (``axi`` 152 us)
      - 3.8 s
+     - 4.1 s
    * - ``core_reset+reset_mid_traffic``
      - 138 us (``core_reset`` 91 us)
      - 2.9 s
+     - 2.2 s
    * - ``axi_reset``
      - 46 us
      - 0.6 s
+     - 1.0 s
    * - ``table_group+cell_slots``
      - 107 us (``table_group`` 37 us)
      - 1.6 s
+     - 1.9 s
    * - ``far_slot``
      - 114 us
      - 1.6 s
+     - 1.8 s
    * - ``scan_hold``
      - 42 us
      - 0.6 s
+     - 0.9 s
    * - ``short_reset``
      - 164 us
      - 2.2 s
+     - 2.9 s
    * - ``stuck_start``
      - 632 us
      - 9.2 s
+     - 11.7 s
    * - ``backlog_cut``
      - 361 us
      - 6.3 s
+     - 6.0 s
 
 The bench of 08b25e3, which differs only in the start slots of the later cells
 of the class 1 rounds, took 35.1 s in the seed 3 run and 37.6 s in the first
@@ -963,6 +980,14 @@ seed 2 run. The bench of 677ca26, before ``cell_slots`` and the class 1
 rounds, took 35.0 s in a run a few minutes before the seed 3 run and 41 s in
 one under more load, so the load of the machine moves the total by more than
 the 1.6 s that the 102 us of the new tests cost at its usual rate.
+
+The four rounds timed to the start stop's turn add 27 us, about 0.4 s at the
+usual rate. In the run on 631648c the machine carried another long run, and
+``stuck_start`` alone took 2.5 s longer than on 8e88f31 with the same code.
+The bench of f5b3d20 took 40.1 s in the first seed 3 run of the depth-2 mutant
+record, and that of 631648c 54.6 s and 52.7 s in the two draws that ran at the
+same time. The 40 s of sign-off was therefore not met in any of these runs,
+and no run on 631648c was made on an idle machine.
 
 Weaknesses
 ----------
@@ -1048,7 +1073,7 @@ Weaknesses
   clears, and on the earlier ``csr.sv`` it found 3 to 11 lost counts per
   seed.
 * Sign-off takes at most twelve runs, and the list is full, so a further test
-  must follow an existing run in its simulation. The runs take 2,415 us of
-  simulated time, and between 35 s and 45 s in all depending on the load of
+  must follow an existing run in its simulation. The runs take 2,442 us of
+  simulated time, and between 35 s and 55 s in all depending on the load of
   the machine, so sign-off's 40 s is not met under load. ``stuck_start``
   alone takes more than a quarter of it.

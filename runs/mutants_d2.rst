@@ -216,3 +216,59 @@ interface specification gives it no latency. The wait bound applies only while
 every waiting cell of the input wants one output, and the input then gets the
 output at its turn in the newest of the four future slots, which the hold does
 not cover. The verification document gives the full reason.
+
+The seed 3 draw was first repeated on f5b3d20 with the command above (output
+folder ``mutants_seed3_base``) and gave the same counts and survivors as on
+08b25e3. The seed 2 draw on f5b3d20 was stopped once its mutated netlist was
+written, and its counts were not taken. The draws on 631648c ran at the same
+time with ``-j 2`` each:
+
+.. code-block:: text
+
+   signoff run signoff/merestone_xbar.toml --only lock,design,bench,mutants --seed 3 -j 2 --out build/signoff/mutants_seed3
+   signoff run signoff/merestone_xbar.toml --only lock,design,bench,mutants --seed 2 -j 2 --out build/signoff/mutants_seed2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before: all, control
+     - After: all, control
+     - Runs
+   * - seed 2
+     - 25 of 30 (fail), 19 of 20 (8e88f31)
+     - 26 of 30, 19 of 20
+     - mutants_seed2, 631648c
+   * - seed 3
+     - 26 of 30, 19 of 20 (f5b3d20)
+     - 27 of 30, 19 of 20
+     - mutants_seed3_base, f5b3d20, and mutants_seed3, 631648c
+
+Both draws now meet the bars of 26 and 14. The survivors left are those listed
+above for seed 3 less survivor 16, and for seed 2 less survivor 31: the
+young_hold of input 2 (not visible), the two young_hold survivors without a
+test, the link clocked on the falling edge and the lost reset term of a link
+gate. The bench passed in both runs, and its twelve runs took 54.6 s (seed 3)
+and 52.7 s (seed 2) while both draws and other work loaded the machine.
+
+The bench alone, ``signoff run signoff/merestone_xbar.toml --only
+lock,design,bench -j 3 --out build/signoff/bench`` on 631648c, passed all
+twelve runs in 42.4 s (2,442 us simulated), with another long run loading the
+machine:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 307 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+``latency+contention`` grew from 172 us to 199 us, about 0.4 s at the usual
+rate, and ``stuck_start`` with unchanged code took 11.7 s against 9.2 s before,
+so most of the excess over 40 s is load. The bench was not run on an idle
+machine, nor in the four-state simulator or at gate level.
+
+Not done
+~~~~~~~~
+
+The default draw was not run with the new rounds. The seed 2 survivors 16 and
+24 (``young_hold`` of inputs 7 and 5) stay without a test, because the interface
+specification fixes no latency for a cell that waited outside the window.
