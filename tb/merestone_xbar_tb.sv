@@ -3405,8 +3405,8 @@ module merestone_xbar_tb;
   // from round 4 on, the inputs alternate classes and the later cells arrive in the first two
   // cycles of a slot, so they enter the second window entry with the nearest slot still closed to
   // them while their input has a visit left in that slot. the two rounds of one class start the
-  // later cells in slots of opposite parity, so the nearest slot takes each of the four positions
-  // of the token
+  // later cells in slots of opposite parity, but how many of them meet the blocked cell depends on
+  // where the round falls in the rotation of the start stop
   task automatic blocked_head_round(int round);
     int busy_output;
     int first;
