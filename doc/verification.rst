@@ -664,8 +664,8 @@ The default draw was not run again with the new tests. The runs on 631648c
 were made at the same time with ``-j 2`` each.
 
 Five survivors of the seed 1 and seed 2 draws were visible at the ports and
-now have tests, though sign-off's mutant of the last one still survives (see
-below). Each was tried on a copy of the RTL outside the repository that
+now have tests. Sign-off's mutant of the last one survived these tests and is
+caught only by the rounds timed to the start stop's turn (see below). Each was tried on a copy of the RTL outside the repository that
 carried the change in that one instance only, behind a plusarg of the copy, and
 was built with sign-off's Verilator command and ``--no-assert``, as the mutants
 check builds it. A build without the change passed every run named.
@@ -714,12 +714,14 @@ run on 08b25e3. There the later cells of a class 1 round came every other slot
 from one parity, so their nearest slot took only two of the four positions in
 a round, and in that run neither class 1 round of input 7 gave position 1.
 From 8e88f31 the two rounds of each class start on opposite parities, and the
-second seed 2 run still kept the survivor. The mutants build of that run fails
+second seed 2 run still kept the survivor. The mutants build of that run failed
 on it with ``+test=contention`` alone ("latency 23" for a cell of input 7) but
-passed ``latency+contention``. The cause was the start stop's rotation (see
-Blocked oldest cell), which ``latency`` moves against the rounds. The rounds
-timed to the start stop's turn (631648c) catch it, and the ``usable`` survivor
-of seed 3, in sign-off's own mutants check:
+passed ``latency+contention``. The cause is taken to be the start stop's
+rotation (see Blocked oldest cell), which ``latency`` moves against the
+rounds. This was not traced cycle by cycle, but the rounds timed to the start
+stop's turn (631648c) catch the mutant both after ``latency`` and alone, and
+they also catch the ``usable`` survivor of seed 3, in sign-off's own mutants
+check:
 
 .. list-table::
    :header-rows: 1
@@ -1020,7 +1022,8 @@ Weaknesses
   limit that applies, and only while every waiting cell of the input wants
   one output. Under contention such an input gets the output at its turn, in
   the newest of the four future slots, which the hold does not cover, and
-  without contention one slot of delay stays far inside the eight slots. A
+  without contention one slot of delay stays far inside the eight slots.
+  This follows from the ring's rules and was not tried in a run. A
   version of ``backlog_cut`` with complete cells in place of the aimed cut
   cells also left 11 of 32 of them 1 to 5 slots late on the unchanged RTL,
   because the window entry did not always free at the aimed visit. No check

@@ -182,8 +182,8 @@ blocked cell leaves when the start stop reaches its input, or an input before
 it whose own blocked cell has already left, so the slots for which a later cell
 meets it depend on where the round starts in the start stop's rotation. That
 rotation runs on from reset, and ``latency`` ahead of ``contention`` moves it.
-This is why survivor 31 was caught by ``contention`` alone but not in
-``latency+contention``.
+This is taken to be why survivor 31 was caught by ``contention`` alone but not
+in ``latency+contention``. It was not traced cycle by cycle.
 
 ``contention`` now learns the turn of the start stop from the slots in which
 the blocked cells of rounds 4 to 7 left, and four more rounds send each blocked
@@ -197,8 +197,7 @@ were first built with the mutated netlists of seeds 2 and 3, on a bench that
 still held the ``latency`` version above and wrote the tables of the new
 rounds in each round. They failed on both mutants, in ``latency+contention``
 from bench seed 1 and one other seed and in ``contention`` alone, and passed
-with no mutant. In the new sign-off runs, the
-mutants check reports:
+with no mutant. In the new sign-off runs, the mutants check reports:
 
 .. code-block:: text
 
