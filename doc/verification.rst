@@ -659,9 +659,13 @@ commit named. The run record of the depth-2 mutant draws lists every run.
      - 631648c
      - 27 of 30
      - 19 of 20
+   * - default (seed 1)
+     - 4432afe (bench code of 631648c)
+     - 29 of 30
+     - 17 of 20
 
-The default draw was not run again with the new tests. The runs on 631648c
-were made at the same time with ``-j 2`` each.
+The runs on 631648c were made at the same time with ``-j 2`` each, and the
+default draw afterwards with ``-j 4``.
 
 Five survivors of the seed 1 and seed 2 draws were visible at the ports and
 now have tests. Sign-off's mutant of the last one survived these tests and is
@@ -905,9 +909,9 @@ Results
        ``contention`` (not repeated since)
      - sign-off ``coverage``
    * - mutants at depth 2, default draw and seeds 2 and 3
-     - default 27 of 30 and 17 of 20 (run d2, not repeated), seed 2 26 of 30
-       and 19 of 20, seed 3 27 of 30 and 19 of 20, both on the bench of
-       631648c (bars 26 and 14, see Survivors of the depth-2 mutants check)
+     - default 29 of 30 and 17 of 20 (bench of 4432afe), seed 2 26 of 30
+       and 19 of 20, seed 3 27 of 30 and 19 of 20 (bench of 631648c), bars 26
+       and 14, see Survivors of the depth-2 mutants check
      - sign-off ``mutants``, run record of the depth-2 mutant draws
 
 The bench figures come from the ``bench`` step of ``signoff run

@@ -265,9 +265,18 @@ rate, and ``stuck_start`` with unchanged code took 11.7 s against 9.2 s before,
 so most of the excess over 40 s is load. The bench was not run on an idle
 machine, nor in the four-state simulator or at gate level.
 
+The default draw was run afterwards on 4432afe, whose bench differs from
+631648c only in comments, with ``signoff run signoff/merestone_xbar.toml
+--only lock,design,bench,mutants -j 4 --out build/signoff/mutants_default``.
+It gave 29 of 30 and 17 of 20, against 27 of 30 and 17 of 20 in run d2. The
+survivors are the crossbar's OR (bit 10), bit 13 of ``CELLS_OUT`` of port 4,
+the clock gate enable of the read data pair of input 1 and the lost reset term
+of the token register of stop 0, all listed with their reasons in the
+verification document. Its bench took 52.0 s with four threads busy.
+
 Not done
 ~~~~~~~~
 
-The default draw was not run with the new rounds. The seed 2 survivors 16 and
+The seed 2 survivors 16 and
 24 (``young_hold`` of inputs 7 and 5) stay without a test, because the interface
 specification fixes no latency for a cell that waited outside the window.
