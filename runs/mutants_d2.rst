@@ -161,3 +161,122 @@ Commit e51e9c9 (the class 1 rounds without ``cell_slots``) was not run through
 sign-off on its own. Its runs are those of 677ca26, which passed, apart from
 ``latency+contention``, whose code and random sequence equal those of 08b25e3,
 which passed.
+
+Blocked oldest cell timed to the start stop's turn
+--------------------------------------------------
+
+Two ``ring_stop`` survivors, seed 2 survivor 31 and seed 3 survivor 16, act
+only on the second window entry of one class at one token position. Survivor
+31 ignores the hold of the second class 1 entry of stop 7 when the nearest
+slot has position 1. In sign-off's mutated netlist, survivor 16 inverts bit 3
+(output 3) of ``usable`` for class 0 and position 2 of stop 4 in the ``hit``
+term of the second class 0 entry alone, whose ``eligible`` is the entry's
+bitmap less that of the first entry. A cell without contention sits in the
+first entry, so ``latency`` cannot show survivor 16. A version of ``latency``
+that added full-rate permutations, every shift in both classes for four slots
+in a row (22 us more), passed on that mutant in the mutants build of the seed 3
+run on f5b3d20 and was not kept.
+
+Both need a later cell in the second entry behind a blocked oldest cell. The
+blocked cell leaves when the start stop reaches its input, or an input before
+it whose own blocked cell has already left, so the slots for which a later cell
+meets it depend on where the round starts in the start stop's rotation. That
+rotation runs on from reset, and ``latency`` ahead of ``contention`` moves it.
+This is taken to be why survivor 31 was caught by ``contention`` alone but not
+in ``latency+contention``. It was not traced cycle by cycle.
+
+``contention`` now learns the turn of the start stop from the slots in which
+the blocked cells of rounds 4 to 7 left, and four more rounds send each blocked
+cell two slots after its input's turn, in ring order from the input after the
+busy pair. The later cells then sit in the second entry for six slots, and
+over the two rounds of each class their nearest slots take all four
+positions. Class 0 later cells go to the output below their input's own (input
+4 to output 3), and class 1 later cells to their own output. The learned turn
+sets only the timing of the cells, never a check (631648c). The new rounds
+were first built with the mutated netlists of seeds 2 and 3, on a bench that
+still held the ``latency`` version above and wrote the tables of the new
+rounds in each round. They failed on both mutants, in ``latency+contention``
+from bench seed 1 and one other seed and in ``contention`` alone, and passed
+with no mutant. In the new sign-off runs, the mutants check reports:
+
+.. code-block:: text
+
+   runs/16.log (seed 3, latency+contention):
+   BENCH ERROR contention cycle 20299: latency of cell 2372, port 4 to output 3, arrival 20244: 54 cycles, expected 7 + d = 38
+   runs/31.log (seed 2, latency+contention):
+   BENCH ERROR contention cycle 21227: output 7 starts cell 2417 23 cycles after its header arrived, before the first allowed slot
+   BENCH ERROR contention cycle 21227: latency of cell 2417, port 7 to output 7, arrival 21203: 23 cycles, expected 7 + d = 39
+
+The two ``young_hold`` survivors of seed 2 (16 and 24) get no test. They keep a
+cell from the nearest slot, which is already its first allowed slot, when it
+moves up from its queue into the window with a visit of its stop left. Such a
+cell was not among the two oldest of its class when it arrived, and the
+interface specification gives it no latency. The wait bound applies only while
+every waiting cell of the input wants one output, and the input then gets the
+output at its turn in the newest of the four future slots, which the hold does
+not cover. The verification document gives the full reason.
+
+The seed 3 draw was first repeated on f5b3d20 with the command above (output
+folder ``mutants_seed3_base``) and gave the same counts and survivors as on
+08b25e3. The seed 2 draw on f5b3d20 was stopped once its mutated netlist was
+written, and its counts were not taken. The draws on 631648c ran at the same
+time with ``-j 2`` each:
+
+.. code-block:: text
+
+   signoff run signoff/merestone_xbar.toml --only lock,design,bench,mutants --seed 3 -j 2 --out build/signoff/mutants_seed3
+   signoff run signoff/merestone_xbar.toml --only lock,design,bench,mutants --seed 2 -j 2 --out build/signoff/mutants_seed2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before: all, control
+     - After: all, control
+     - Runs
+   * - seed 2
+     - 25 of 30 (fail), 19 of 20 (8e88f31)
+     - 26 of 30, 19 of 20
+     - mutants_seed2, 631648c
+   * - seed 3
+     - 26 of 30, 19 of 20 (f5b3d20)
+     - 27 of 30, 19 of 20
+     - mutants_seed3_base, f5b3d20, and mutants_seed3, 631648c
+
+Both draws now meet the bars of 26 and 14. The survivors left are those listed
+above for seed 3 less survivor 16, and for seed 2 less survivor 31: the
+young_hold of input 2 (not visible), the two young_hold survivors without a
+test, the link clocked on the falling edge and the lost reset term of a link
+gate. The bench passed in both runs, and its twelve runs took 54.6 s (seed 3)
+and 52.7 s (seed 2) while both draws and other work loaded the machine.
+
+The bench alone, ``signoff run signoff/merestone_xbar.toml --only
+lock,design,bench -j 3 --out build/signoff/bench`` on 631648c, passed all
+twelve runs in 42.4 s (2,442 us simulated), with another long run loading the
+machine:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 307 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+``latency+contention`` grew from 172 us to 199 us, about 0.4 s at the usual
+rate, and ``stuck_start`` with unchanged code took 11.7 s against 9.2 s before,
+so most of the excess over 40 s is load. The bench was not run on an idle
+machine, nor in the four-state simulator or at gate level.
+
+The default draw was run afterwards on 4432afe, whose bench differs from
+631648c only in comments, with ``signoff run signoff/merestone_xbar.toml
+--only lock,design,bench,mutants -j 4 --out build/signoff/mutants_default``.
+It gave 29 of 30 and 17 of 20, against 27 of 30 and 17 of 20 in run d2. The
+survivors are the crossbar's OR (bit 10), bit 13 of ``CELLS_OUT`` of port 4,
+the clock gate enable of the read data pair of input 1 and the lost reset term
+of the token register of stop 0, all listed with their reasons in the
+verification document. Its bench took 52.0 s with four threads busy.
+
+Not done
+~~~~~~~~
+
+The seed 2 survivors 16 and
+24 (``young_hold`` of inputs 7 and 5) stay without a test, because the interface
+specification fixes no latency for a cell that waited outside the window.
