@@ -872,8 +872,16 @@ Results
      - ``signoff run signoff/merestone_xbar.toml --only lock,design,bench
        -j 3`` on 631648c
    * - bench, 12 runs, four states
-     - pass, every run with ``BENCH PASS`` on the bench of d8903c2
+     - pass, every run with ``BENCH PASS`` on the benches of d8903c2 and
+       7d631b4
      - ``make bench-four-state``
+   * - gate-level runs of sign-off on the clean-4 netlists, bench of f5b3d20
+     - pass, 24 of 24 (both netlists, every start)
+     - sign-off ``gatesim`` in run clean-4
+   * - gate-level runs of sign-off on the clean-4 netlists, bench of 7d631b4
+     - pass, 24 of 24, with coverage and the default mutant draw (29 of 30,
+       17 of 20)
+     - run bench-clean4 (runs/signoff_clean4.rst)
    * - gate-level runs of sign-off on the clean-3 netlists, bench of 3c218aa
      - fail, every run of both netlists within a few microseconds ("output 0
        carries cell 63 in slot 634, which no contending input sent")

@@ -14,3 +14,5 @@ synth-2,synthesis,2,55088,57212,0.01,,,,,,synth_2.rst
 d2,whole sign-off of the depth-2 layout (extra DRC rules in),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_d2.rst
 clean-3,make signoff and make handoff from a clean checkout of 3c218aa (SIGNOFF FAIL: gatesim only; bench fault),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_clean3.rst
 gatesim-clean3,gate-level runs of the fixed bench (d8903c2) on the clean-3 netlists (PASS),2,55088,57202,,,,,,,signoff_clean3.rst
+clean-4,make signoff and make handoff from a clean checkout of f5b3d20 (SIGNOFF PASS; own checks and hand-off pass),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_clean4.rst
+bench-clean4,bench coverage gate-level runs and mutants of 7d631b4 on the clean-4 netlists and layout (PASS; partial run),2,55088,57202,,,,,,,signoff_clean4.rst
