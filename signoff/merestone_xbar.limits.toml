@@ -64,3 +64,7 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+[[goal]]
+figure = "die_area_um2"
+max = 5383184
