@@ -6,10 +6,11 @@ chip under another block's bus and the chip's own routing. ``make handoff``
 builds the views below into build/handoff/ from the routed database of ``make
 signoff``, and reads each of them back. Figures in this document come from the
 checking-depth-2 layout, run d2 (run record "Hand-off views of the depth-2
-layout"). The signed-off clean rebuild, run clean-4 (run record "Release
-candidate: clean rebuild at depth 2 with SIGNOFF PASS"), built the same
-netlist and gave the same timing, clock arrival and port slack figures within
-1 ps.
+layout"). The signed-off clean rebuilds, run clean-4 (run record "Release
+candidate: clean rebuild at depth 2 with SIGNOFF PASS") and run rel-1 of
+release 1.0 (run record "Release 1.0: clean rebuild of the release commit"),
+built the same netlist and gave the same timing, clock arrival and port slack
+figures within 1 ps.
 
 Views
 -----

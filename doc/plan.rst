@@ -358,8 +358,8 @@ margins of 10.08 um and 7.56 um for the pins, the core is 2822.40 um x
 script computes the outline from the netlist that enters it. The outline is
 fixed at RTL freeze. Sign-off's goal on ``die_area_um2`` holds its area to at
 most 5,383,184 um2 (the die's 5,383,183.28 um2, rounded up), and the floorplan
-check holds its 1.5:1 shape and its exact sides. Run clean-4 measured
-5,383,183.28 um2.
+check holds its 1.5:1 shape and its exact sides. Runs clean-4 and rel-1
+measured 5,383,183.28 um2.
 
 The SRAM pins all lie on one long edge, and a wire can cross an SRAM only on
 Metal5, which runs east to west. The queue SRAMs therefore stand unrotated in

@@ -875,6 +875,11 @@ Results
      - pass, every run with ``BENCH PASS`` on the benches of d8903c2 and
        7d631b4
      - ``make bench-four-state``
+   * - sign-off's bench, coverage, gate-level runs and default mutant draw in
+       the release rebuild, bench of 7d631b4 (release commit ae42f0b)
+     - pass: 12 runs in 50 s, 99.76% of lines and 99.42% of branches, 24 of
+       24 gate-level items, 29 of 30 and 17 of 20 mutants
+     - run rel-1 (runs/signoff_rel1.rst)
    * - gate-level runs of sign-off on the clean-4 netlists, bench of f5b3d20
      - pass, 24 of 24 (both netlists, every start)
      - sign-off ``gatesim`` in run clean-4

@@ -16,3 +16,4 @@ clean-3,make signoff and make handoff from a clean checkout of 3c218aa (SIGNOFF 
 gatesim-clean3,gate-level runs of the fixed bench (d8903c2) on the clean-3 netlists (PASS),2,55088,57202,,,,,,,signoff_clean3.rst
 clean-4,make signoff and make handoff from a clean checkout of f5b3d20 (SIGNOFF PASS; own checks and hand-off pass),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_clean4.rst
 bench-clean4,bench coverage gate-level runs and mutants of 7d631b4 on the clean-4 netlists and layout (PASS; partial run),2,55088,57202,,,,,,,signoff_clean4.rst
+rel-1,make signoff and make handoff from a clean checkout of the release commit ae42f0b (SIGNOFF PASS with the die-area goal; own checks and hand-off pass),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_rel1.rst

@@ -1,0 +1,137 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+.. list-table::
+   :header-rows: 0
+
+   * - release commit
+     - ae42f0b ("Name the die-area goal in the outline rows of the README
+       and the plan")
+   * - RTL
+     - frozen at 6aba453, checking depth 2
+   * - sign-off run
+     - run rel-1 (run record "Release 1.0: clean rebuild of the release
+       commit"), ``make signoff THREADS=8 SIGNOFF_CORES=10`` and ``make -j 4
+       handoff`` in a fresh clone of ae42f0b under an empty home folder
+   * - verdict
+     - ``SIGNOFF PASS merestone_xbar: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults``; the four goals met
+   * - own checks on the same database
+     - product-rule report 0 / 0 / 0, reserved-track DRC 0 faults, scan shift
+       with ``bypass_out`` held, four-state reset, floorplan: all pass
+   * - hand-off
+     - ``make -j 4 handoff`` in the same clone: every view built and read
+       back, in 11 min 49 s
+   * - sign-off command
+     - ``signoff`` version 1.6d
+   * - record commits
+     - the commit that adds this record and the run record, and the one
+       after it that writes the first one's name here. Both change only
+       runs/, doc/ and the README.
+   * - tag
+     - ``v1.0``, annotated, on the commit that holds this record in its final
+       form; its message names the release commit and the run
+
+Limits
+~~~~~~
+
+Release 1.0 is signed off against the locked limits as they stand in
+signoff/merestone_xbar.limits.toml at the release commit, read through
+signoff/merestone_xbar.toml, in both modes (``func`` and ``scan``) at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
+with the kit's main and extra DRC rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Bar
+     - Run rel-1
+   * - clock ``clk``, func, slow corner, 5% OCV, uncertainty 0.05 / 0.26 ns
+     - 8.573 ns (116.64 MHz), slack 0 or more
+     - setup +1.103 ns; hold +0.078 ns (fast)
+   * - clock ``axi_clk``, func
+     - 17.146 ns (58.32 MHz)
+     - met; between the clocks' registers hold +0.1655 ns (fast), setup +1.1941 ns (slow)
+   * - scan mode, every clock
+     - 50 ns
+     - setup +21.98 ns, hold +0.078 ns
+   * - port budgets: ``ingress_*`` 3.4, ``egress_*`` 3.9, ``bypass_*`` 4.3, ``s_axi_*`` 7.7 ns
+     - as locked
+     - pass (``sdc``, ``constrained``)
+   * - size (``cells``)
+     - 62,000 (read as a ceiling; planned about 55,000)
+     - 57,202 by sign-off's count
+   * - static IR drop
+     - 3% of the supply
+     - 0.31% (VDD), 0.29% (VSS)
+   * - routing
+     - signals to Metal5, supplies to TopMetal1
+     - pass (``routing``)
+   * - goal ``bench_egress_gbps``
+     - 26.59 at least
+     - 26.595
+   * - goal ``bench_copies_lost``
+     - 0
+     - 0
+   * - goal ``bench_latency_cycles``
+     - 44 at most
+     - 39
+   * - goal ``die_area_um2``
+     - 5,383,184 at most
+     - 5,383,183.28
+   * - coverage, lines and branches
+     - 90% each
+     - 99.76%, 99.42%
+   * - mutants, all and control
+     - 85% of 30, 70% of 20
+     - 29 of 30, 17 of 20
+   * - DRC (main and extra rules), LVS
+     - clean
+     - 0 markers with 862 rules, clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds these from the routed database of the release run and
+reads each one back (Integration notes, Views):
+
+* merestone_xbar.gds, the routed block with the kit's cells and SRAMs merged
+* merestone_xbar.lef, the abstract with antenna areas on every signal pin
+* merestone_xbar_func_slow.lib, _func_typ.lib, _func_fast.lib,
+  _scan_slow.lib, _scan_typ.lib, _scan_fast.lib
+* merestone_xbar.v, the routed netlist with scan chains, lockup latch and
+  clock trees
+* merestone_xbar_slow.spef, _typ.spef, _fast.spef
+* merestone_xbar.func.sdc, merestone_xbar.scan.sdc
+* merestone_xbar.func.arrival.csv, merestone_xbar.scan.arrival.csv
+* bypass_pin_order.csv
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Each of these is written down in the README (Closed and open) and in the
+documents named:
+
+* Density rules were not run. They belong to the filled chip, with the chip's
+  fill (Integration notes).
+* Mutant survivors of the default draw: one of the 30 (``crossbar.sv:23``, the
+  OR of an earlier input's data, which is 0 whenever the mutated term matters,
+  since each output has one source per slot) and three of the 20 control
+  mutants (bit 13 of ``CELLS_OUT`` of port 4, reached only by the by-hand
+  ``counter_bits`` run of about a million cycles; two reset terms of
+  clock-gate enables of registers that are written before they are read,
+  which cannot be seen at the ports). At seed 2, two ``young_hold`` survivors
+  delay a cell by one slot after it moves into the window, which the
+  specification gives no latency (Verification).
+* The bench takes 50 s in sign-off (run rel-1), over the 40 s that sign-off
+  asks for, which slows the gate-level and mutant runs.
+* The Liberty views match the routed netlist only with the SDC's 5% derates
+  applied, and the slow and fast SPEF are the nominal extraction with the
+  capacitance unit scaled by 1.12 and 0.88 (Integration notes, Views).
+* The chip-level reserved-track check has not run, since no chip layout
+  exists yet; scripts/reserved_track_drc.py is the check to run on it
+  (Integration notes).
