@@ -28,9 +28,9 @@ Release 1.0
    * - sign-off command
      - ``signoff`` version 1.6d
    * - record commits
-     - the commit that adds this record and the run record, and the one
-       after it that writes the first one's name here. Both change only
-       runs/, doc/ and the README.
+     - d696c2d adds this record and the run record, and the commit after it
+       writes d696c2d's name here. Both change only runs/, doc/ and the
+       README.
    * - tag
      - ``v1.0``, annotated, on the commit that holds this record in its final
        form; its message names the release commit and the run
