@@ -243,7 +243,8 @@ decides:
      - port not in SYNC before the header check
      - ``DROP_UNSYNC``
    * - 3
-     - table entry invalid, or its bitmap is 0
+     - table entry invalid, or its bitmap AND ``OUTPUT_ENABLE`` is 0 (release
+       1.0: its bitmap is 0)
      - ``DROP_TABLE``
    * - 4
      - cell truncated
@@ -279,6 +280,14 @@ VCN}. Ports 0 to 3 use table 0 and ports 4 to 7 use table 1. The entry gives:
      - destination bitmap, bit o for egress port o
    * - 5:0
      - downlink VCN
+
+From release 1.1, the cell's destination bitmap is the entry's bitmap AND
+``OUTPUT_ENABLE`` as the register stands when the entry is read. A cell whose
+masked bitmap is 0 is dropped under condition 3, takes no queue slot and never
+reaches the ring. Cells taken before a change of ``OUTPUT_ENABLE`` keep their
+bitmap, and every copy of it is sent. The table itself is not changed, so an
+AXI read of an entry returns the stored entry. Release 1.0 has no
+``OUTPUT_ENABLE`` and uses the entry's bitmap as stored.
 
 Queue
 ~~~~~
@@ -368,8 +377,8 @@ listed fields are ignored. Addresses are byte addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D580001
-     - identification
+     - 0x4D580002
+     - identification (release 1.0: 0x4D580001)
    * - 0x004
      - ``QUEUE_LIMIT``
      - RW
@@ -385,6 +394,12 @@ listed fields are ignored. Addresses are byte addresses.
      - RO
      - 0x00000000
      - [0] table sweep done, [15:8] bit n: port n in SYNC
+   * - 0x010
+     - ``OUTPUT_ENABLE``
+     - RW
+     - 0x000000FF
+     - [7:0] bit o: egress port o receives copies of cells looked up while
+       it is 1 (from release 1.1; release 1.0 answers DECERR)
    * - 0x100 + 0x20 n
      - ``CELLS_IN`` of port n
      - WC
@@ -482,6 +497,11 @@ Meeting cases
   after the write response was given uses the new entry. A cell whose first word
   arrived 8 or more cycles before the write was accepted uses the old entry. For
   cells in between, either entry may be used.
+* Write of ``OUTPUT_ENABLE`` and lookup (release 1.1): as a table write. A cell
+  whose first word arrived after the write response was given is masked with
+  the new value, and one whose first word arrived 8 or more cycles before the
+  write was accepted with the old value. For cells in between, either value may
+  be used, but one value for the whole bitmap of a cell.
 * Counter clear and increment: events in the cycles between the write handshake
   and the write response may or may not be counted. Every event after the
   response is counted. A clear sets only the addressed counter to 0. An event
@@ -507,7 +527,8 @@ within 4 cycles of it being sampled high.
 Core reset (``rst_n``) alone:
 
 * Clears the queues, the ring, every counter, ``QUEUE_LIMIT``,
-  ``DELINEATION`` and the delineation states, and both bypass stages. Egress
+  ``DELINEATION`` and the delineation states, and both bypass stages. It sets
+  ``OUTPUT_ENABLE`` to 0xFF. Egress
   ports show idle (all 0) until cells are sent again.
 * After it ends, both routing-tag tables are swept to 0 (invalid) in 256 cycles.
   ``STATUS[0]`` is 1 once the sweep is done.
