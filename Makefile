@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 -include model/murphi/model.mk
 -include scripts/sim_checks.mk
 -include flow/handoff.mk
+-include flow/output_enable.mk
 
 .PHONY: help test lock bench early signoff own-checks record reference-model
 
