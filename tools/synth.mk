@@ -67,3 +67,16 @@ $(SYNTH_DIR)/depth_%/merestone_xbar.v: $(SYNTH_DIR)/depth_%/inputs.sha
 .NOTPARALLEL: synth-depths
 .PRECIOUS: $(SYNTH_DIR)/depth_%/merestone_pkg.sv $(SYNTH_DIR)/depth_%/inputs.sha
 endif
+
+# the output-enable ECO's patched copy, synthesized by the same script
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_DESIGN ?= build/eco/src/design.json
+eco_synth_sources = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@$(PYTHON) scripts/stamp.py $@ --text "$$(gatesyn --version)" --text "defines $(SYNTH_DEFINES)" \
+		$(eco_synth_sources) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl $(SYNTH_LIBS)
+
+$(ECO_SYNTH_DIR)/merestone_xbar.v: $(ECO_SYNTH_DIR)/inputs.sha
+	$(call synth_run,$(ECO_SYNTH_DIR),$(eco_synth_sources))
