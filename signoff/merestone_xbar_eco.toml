@@ -25,6 +25,18 @@ max = 1000
 figure = "cells_moved"
 max = 0
 
+[[fault]]
+patch = "tests/faults/eco/mask_not_applied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/unmasked_empty_test.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco/axi_reset_clears_enable.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/merestone_xbar.func.sdc"]
