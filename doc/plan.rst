@@ -441,3 +441,79 @@ ends on the first stage of a register pipeline that feeds another domain. The
 bypass stages are the exception: they hold their data while ``scan_en`` is 1,
 so that the downlink framers see no test patterns, and they stay out of the
 chains with the two registers of their reset pipeline.
+
+Output-enable ECO (release 1.1)
+-------------------------------
+
+Release 1.1 adds ``OUTPUT_ENABLE`` (Interface specification, Registers and
+Lookup) as an ECO on the routed release 1.0 layout. The pins, the outline and
+the place of every 1.0 cell stay, so the chip keeps its floorplan, budgets and
+views. The 1.0 RTL, bench, constraints, synthesis script and layout scripts are
+not changed, and make still builds the 1.0 layout from them.
+
+Logic
+~~~~~
+
+``csr`` holds the eight enable flops, which a core reset sets to 1 and the AXI
+reset leaves alone. Each ``ingress`` masks the entry's bitmap as the entry
+arrives from the table, ahead of both the entry register and the empty-bitmap
+test, so one value of the register applies to the whole bitmap and a fully
+masked cell is dropped under condition 3 with no queue slot taken. The table
+keeps the stored entry. The RTL change and the bench change are patches to a
+copy of the 1.0 sources.
+
+The change touches these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Change
+   * - ``u_csr.output_enable``
+     - 8
+     - new
+   * - ``u_csr.access_read_data`` [15:0]
+     - 16
+     - read-back at 0x010, new ``ID``
+   * - ``u_csr.access_response_code``
+     - 2
+     - OKAY at 0x010
+   * - ``u_ingress.entry`` bitmap, per port
+     - 64
+     - masked bitmap
+   * - ``u_ingress.table_good`` and ``take_request``, per port
+     - 16
+     - empty test on the masked bitmap
+
+Estimate
+~~~~~~~~
+
+The patch is the difference between the synthesized 1.0 and 1.1 netlists at
+those registers' inputs, with every net that already exists in the 1.0 layout
+used again. That is about 8 flops and 50 gates in ``csr`` and about 23 gates a
+port (eight AND gates, eight multiplexers and the OR tree of the empty test),
+some 240 cells. Each enable bit then drives 16 gates at eight ports up to
+1.9 mm apart, past the fanout of 8, so about three buffers a bit are added, and
+some hold buffers. The estimate is 300 cells, and the ECO's sign-off bounds the
+cells added at twice that, 600, with no 1.0 cell moved.
+
+Layout of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage starts from the routed 1.0 database and keeps every 1.0 cell
+fixed in place:
+
+* New cells are legalized into free sites near their loads. The flow's padding
+  of one site beside every cell of five or more pins is applied before each
+  legalization, so no new cell closes the site beside a fixed 1.0 cell.
+* The new nets get fanout, slew, capacitance and antenna repair with new cells
+  only, within the fanout of 8.
+* The eight new flops take their clock from leaf nets of the 1.0 tree that have
+  room under the fanout of 8. No cell is added on a trunk net.
+* Each new flop joins one of the eight scan chains between two ``clk`` flops,
+  never last, and in chain 7 after the lockup latch. The chains stay within one
+  flop of each other, and the stage writes its own chain list.
+* Only changed nets are routed, with every third Metal5 track left free. Hold
+  and setup are repaired with new cells, and fill is put back.
+* The product-rule report runs in the stage before and after routing.
