@@ -66,8 +66,6 @@ $(SYNTH_DIR)/depth_%/merestone_xbar.v: $(SYNTH_DIR)/depth_%/inputs.sha
 # one build at a time, each on four threads
 .NOTPARALLEL: synth-depths
 .PRECIOUS: $(SYNTH_DIR)/depth_%/merestone_pkg.sv $(SYNTH_DIR)/depth_%/inputs.sha
-endif
-
 # the output-enable ECO's patched copy, synthesized by the same script
 ECO_SYNTH_DIR ?= build/eco/synth
 ECO_DESIGN ?= build/eco/src/design.json
@@ -80,3 +78,13 @@ $(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
 
 $(ECO_SYNTH_DIR)/merestone_xbar.v: $(ECO_SYNTH_DIR)/inputs.sha
 	$(call synth_run,$(ECO_SYNTH_DIR),$(eco_synth_sources))
+
+# override modules of the ECO's netlist patch, each synthesized alone on the same library and cells
+ECO_OVERRIDE_DIR ?= build/eco/override
+$(ECO_OVERRIDE_DIR)/%.v: eco/%.sv
+	@mkdir -p $(ECO_OVERRIDE_DIR)
+	gatesyn --top $* --lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		--dont-use sg13g2_lgcp_1 --dont-use sg13g2_sighold --dont-use sg13g2_slgcp_1 --dont-use sg13g2_dfrbp_2 \
+		--same-polarity -o $@ $< > $(ECO_OVERRIDE_DIR)/$*.log 2>&1 || { tail -n 20 $(ECO_OVERRIDE_DIR)/$*.log; exit 1; }
+endif
