@@ -48,9 +48,12 @@ foreach scene {slow fast} {
 }
 puts "eco: release 1.0 slack [dict get $slack_before setup_slow] ns setup (slow), [dict get $slack_before hold_fast] ns hold (fast)"
 
-# release 1.0 cells, their places and status
+# release 1.0 cells, their places and status; fill is taken out for the edit and put back after it
 set old_cells [dict create]
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
     dict set old_cells $inst [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 set old_nets [dict create]
@@ -355,6 +358,21 @@ dict for {inst record} $old_cells {
 dict for {net -} $old_nets {
     $net setDoNotTouch 1
 }
+# a release 1.0 net that now also feeds new cells is repaired too, so that it keeps the fanout of 8;
+# its 1.0 loads may then move onto a new buffer, but no 1.0 cell moves or changes
+set loaded_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $old_nets $net] && ![$net isSpecial]} {
+            dict set loaded_nets $net 1
+        }
+    }
+}
+dict for {net -} $loaded_nets {
+    $net setDoNotTouch 0
+}
+puts "eco: [dict size $loaded_nets] release 1.0 nets gained loads"
 estimate_parasitics -placement
 set cells_before_repair [llength [$block getInsts]]
 repair_design
