@@ -322,3 +322,117 @@ Results
        edges were answered OKAY or after the sweep. After it, every trial gets
        SLVERR within its bound.
      - bench ``short_reset``
+
+Output-enable ECO (release 1.1)
+-------------------------------
+
+The output-enable ECO changes the architecture, so the plan of the change
+(Implementation plan, Output-enable ECO) and the RTL patch were reviewed in the
+same way, against the requirements and the interface specification. The cases
+worked include a write of ``OUTPUT_ENABLE`` at every cycle offset to a lookup
+at each port, an entry held from age 3 to age 6, a fully masked cell, both
+resets in the middle of a write, the decode of 0x010 and the hand-off. The RTL
+patch masks the entry in the cycle it arrives, so one value of the register
+covers the whole bitmap of a cell, and it meets the meeting case, the drop
+order and the response table as specified. The faults below are in the layout
+plan, the sign-off configuration and the tests. Figures marked rel-1 are
+measured on the routed release 1.0 layout of run rel-1. The structure of the
+1.1 netlist is that of the synthesized patched sources (``make eco-synth``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 28 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - A frozen-layout exception written ahead of the run for the fill cells
+       that the edit removes matches nothing, because fill is not compared, and
+       an exception that matches nothing fails the frozen check.
+     - Exceptions are added only for what the frozen check prints as changed,
+       each with its reason. The configuration has none at present.
+     - The ECO configuration's sign-off run (frozen).
+   * - E2
+     - high
+     - Fill is removed for the edit, which opens the padding site beside each
+       fixed 1.0 cell of five or more pins (29,321 cells, rel-1). A new buffer
+       of two or three pins is legalized into such a site, and the fixed cell
+       loses its padding.
+     - Padding by cell type is set before every legalization of the stage, so
+       the fixed cells keep their free sites, and the rule report runs in the
+       stage before and after routing.
+     - The rule report and the reserved-track DRC on the ECO database.
+   * - E3
+     - high
+     - Each enable bit must reach all eight ports. With the mask at the ports,
+       each bit drives two gates at each port, which with its read-back and its
+       own hold makes 18 loads against the fanout of 8. As synthesized, the
+       mask sits at the read registers of the two tables, about 0.8 mm and 1.4
+       mm from the ``csr`` registers (rel-1), so either way the net spans about
+       1.9 mm and needs antenna repair. A new flop hung on a clock leaf that
+       already has eight flops (163 of the 3,546 leaf nets, rel-1) makes nine
+       sinks.
+     - New nets get fanout, slew, capacitance and antenna repair with new cells
+       only. Each new flop takes a clock leaf with fewer than eight sinks, and
+       no cell is added on a trunk.
+     - The ECO configuration's sign-off run (electrical, antenna).
+   * - E4
+     - high
+     - The scan shift simulation and the floorplan check read the 1.0 chain
+       list, in which the eight new flops are in no chain. A new flop last in a
+       chain, or before the lockup latch of chain 7 (after its 73 ``axi_clk``
+       flops), breaks the clock-order rules. Chains 0 to 2 hold no ``csr``
+       register and lie between x = 168 um and 1,183 um, against 1,685 um to
+       1,761 um for the ``csr`` configuration registers (rel-1), so their new
+       flops need scan wires of up to 1 mm.
+     - The stage writes its own chain list. Each new flop goes between two
+       adjacent ``clk`` flops of its chain, never last, and after the lockup
+       latch in chain 7. The chains stay within one flop of each other, and the
+       scan wires are repaired as new nets.
+     - The scan shift simulation on the ECO database. The floorplan check.
+   * - E5
+     - medium
+     - The release 1.1 bench test fails on the 1.0 RTL at the ``ID`` read and
+       the decode of 0x010 alone. An RTL that decodes 0x010 but never masks the
+       bitmap, tests the unmasked bitmap for empty, or clears the register on
+       the AXI reset would pass it.
+     - Three faults are listed for the ECO configuration: no mask, the empty
+       test on the unmasked bitmap and a clear on the AXI reset. The test
+       sweeps the write across the lookup of each port, held entries included,
+       with cells of the same class after it.
+     - The ECO configuration's sign-off run (faults). The release 1.1 bench
+       test.
+   * - E6
+     - high
+     - A new flop also joins a scan-enable net and a tie net for its reset pin.
+       In rel-1, 1,053 of the 3,488 scan-enable nets already drive eight scan
+       flops, as do 12 of the 24 that serve scan flops within 100 um of the
+       ``csr`` configuration registers. The reset-pin tie nets of those flops
+       are full in 9 of 28 cases. A new flop joined to the nets of its
+       neighbour makes nine loads, and the plan repairs only new nets.
+     - The scan-enable net of each new flop is chosen like its clock leaf, with
+       fewer than eight loads. Each new flop takes its tie from a net with room
+       or from a new tie cell.
+     - The ECO configuration's sign-off run (electrical).
+   * - E7
+     - high
+     - The plan states that the chip keeps its views, but the abstract holds
+       the block's exact Metal5 shapes. An ECO wire on a Metal5 track that the
+       1.0 abstract shows free is unseen by the chip, whose wire on that track
+       shorts to it.
+     - The ECO routes its new and changed nets on Metal2 to Metal4, and the
+       frozen table keeps ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``,
+       so the 1.0 abstract stays exact. The GDS, netlist, SPEF and Liberty
+       views are written again from the ECO database.
+     - The ECO configuration's sign-off run (frozen).
+   * - E8
+     - low
+     - The plan bounds the cells added at 600, twice its estimate, but the ECO
+       configuration's goal allows 1,000. An ECO that adds 800 cells passes
+       sign-off.
+     - The goal on ``cells_added`` is set to 600.
+     - The ECO configuration's sign-off run (goals).
