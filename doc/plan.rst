@@ -447,8 +447,9 @@ Output-enable ECO (release 1.1)
 
 Release 1.1 adds ``OUTPUT_ENABLE`` (Interface specification, Registers and
 Lookup) as an ECO on the routed release 1.0 layout. The pins, the outline and
-the place of every 1.0 cell stay, so the chip keeps its floorplan, budgets and
-views. The 1.0 RTL, bench, constraints, synthesis script and layout scripts are
+the place of every 1.0 cell stay, so the chip keeps its floorplan and budgets.
+The ECO adds wires on every routing layer, so the chip takes a new abstract
+with the new netlist, Liberty views and parasitics. The 1.0 RTL, bench, constraints, synthesis script and layout scripts are
 not changed, and make still builds the 1.0 layout from them.
 
 Logic
@@ -507,10 +508,13 @@ fixed in place:
 * New cells are legalized into free sites near their loads. The flow's padding
   of one site beside every cell of five or more pins is applied before each
   legalization, so no new cell closes the site beside a fixed 1.0 cell.
-* The new nets get fanout, slew, capacitance and antenna repair with new cells
-  only, within the fanout of 8.
+* The new nets, and the 1.0 nets that gain new loads, get fanout, slew,
+  capacitance and antenna repair with new cells only, within the fanout of 8.
+  A 1.0 load may move onto a new buffer, but no 1.0 cell moves or changes.
 * The eight new flops take their clock from leaf nets of the 1.0 tree that have
-  room under the fanout of 8. No cell is added on a trunk net.
+  room under the fanout of 8, and their scan enable from nets with room in the
+  same way. No cell is added on a trunk net. The unused reset pins of the new
+  flops share one new tie cell.
 * Each new flop joins one of the eight scan chains between two ``clk`` flops,
   never last, and in chain 7 after the lockup latch. The chains stay within one
   flop of each other, and the stage writes its own chain list.

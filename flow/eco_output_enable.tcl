@@ -465,6 +465,20 @@ write_figures $build_dir/7_eco.json $figures
 set stream [open $build_dir/7_eco.clocks w]
 puts $stream [join $clock_record \n]
 close $stream
+
+# the added cells and the routed nets, for the layout picture and the record
+set stream [open $build_dir/7_eco.cells w]
+foreach inst [$block getInsts] {
+    if {![dict exists $old_cells $inst] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $stream "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $stream
+set stream [open $build_dir/7_eco.nets w]
+dict for {net -} $touched {
+    puts $stream [$net getName]
+}
+close $stream
 dict for {key value} $figures {
     puts [format "%-24s %s" $key $value]
 }

@@ -29,6 +29,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--resolution", type=float, default=2.0, help="microns per pixel")
     parser.add_argument("--no-supply", action="store_true", help="leave the supply wiring out")
+    parser.add_argument("--mark-cells", help="file of instance names, one a line, to highlight")
+    parser.add_argument("--mark-nets", help="file of net names, one a line, to highlight")
     args = parser.parse_args()
 
     commands = [f"read_lef {lef}" for lef in kit_lefs()]
@@ -38,6 +40,12 @@ def main():
         # the TopMetal1 stripes are the block's supply pins, so the pins go too
         for control in ("Nets/Power", "Nets/Ground", "Layers/TopMetal1", "Layers/TopVia1", "Shape Types/Pins"):
             options.append("-display_option {{%s} false}" % control)
+    for path, command in ((args.mark_cells, "gui::highlight_inst"), (args.mark_nets, "gui::highlight_net")):
+        if path:
+            names = [line.split()[0] for line in open(path) if line.strip()]
+            if not names:
+                sys.exit(f"layout_picture: {path} names nothing to mark")
+            commands += [f"{command} {{{name}}} 0" for name in names]
     commands.append(f"save_image -resolution {args.resolution} {' '.join(options)} {Path(args.png).resolve()}")
 
     environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")

@@ -19,7 +19,7 @@ reason = "the output-enable ECO adds cells and wires to the routed release 1.0 l
 
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 600
 
 [[goal]]
 figure = "cells_moved"
