@@ -31,9 +31,6 @@ Release 1.0
      - d696c2d adds this record and the run record, and the commit after it
        writes d696c2d's name here. Both change only runs/, doc/ and the
        README.
-   * - tag
-     - ``v1.0``, annotated, on the commit that holds this record in its final
-       form; its message names the release commit and the run
 
 Limits
 ~~~~~~
