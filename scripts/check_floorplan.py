@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF of merestone_xbar and the flow's settings to the floorplan and scan targets.
+"""Hold a placed or routed DEF of merestone_xbar and the flow's settings to the floorplan and scan targets.
 
 Exits 0 when every check passes, 1 when one fails and 2 when the check cannot run.
 """
@@ -127,9 +127,11 @@ def read_def(path):
             layer, width, kind, points, via = shape.groups()
             coordinates = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", points)
             layout["special"].append((net, layer, int(width) / scale, kind or "", coordinates, via))
+    # a routed net's wiring follows its first + and has points of the same form as its pins
     for statement in section("NETS"):
         words = statement.split()
-        pins = re.findall(r"\( (\S+) (\S+) \)", statement)
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        pins = re.findall(r"\( (\S+) (\S+) \)", connections)
         layout["nets"][unescape(words[1])] = [(unescape(inst), pin) for inst, pin in pins]
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for blockage in re.finditer(r"- LAYER (\S+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
@@ -431,7 +433,8 @@ class Checker:
                     master = components[inst][0]
                     if pin == "SCD" or master == "sg13g2_dllrq_1" and pin == "D":
                         found.append((inst, pin))
-                    elif re.match(r"sg13g2_buf_\d+$", master) and pin == "A":
+                    # hold repair on the routed layout puts delay gates into the chains
+                    elif re.match(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$", master) and pin == "A":
                         queue.append(pin_net.get((inst, "X")))
             return found
 
@@ -526,7 +529,7 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("def_file", help="placed DEF, such as build/flow/3_place.def")
+    parser.add_argument("def_file", help="placed or routed DEF, such as build/flow/3_place.def")
     parser.add_argument("--netlist", default="build/synth/merestone_xbar.v", help="netlist that entered the floorplan")
     parser.add_argument("--settings", default="flow/setup.tcl", help="the flow's settings")
     args = parser.parse_args()
