@@ -100,9 +100,13 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def scripts/layout_picture.py
 # the floorplan check must fail on each bad case: a sed script on the placed DEF, or a settings file
 floorplan_cases = $(sort $(wildcard tests/cases/floorplan/*.sed tests/cases/floorplan/*.tcl))
 
+# layout and netlist of the floorplan check; the ECO's layout is checked routed, with the ECO's own netlist
+FLOORPLAN_LAYOUT ?= $(FLOW_DIR)/3_place.def
+FLOORPLAN_NETLIST ?= $(FLOW_NETLIST)
+
 .PHONY: check-floorplan check-floorplan-cases
-check-floorplan: $(FLOW_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py $< --netlist $(FLOW_NETLIST)
+check-floorplan: $(FLOORPLAN_LAYOUT) $(FLOORPLAN_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $< --netlist $(FLOORPLAN_NETLIST)
 
 check-floorplan-cases: $(FLOW_DIR)/3_place.def
 	@mkdir -p $(FLOW_DIR)/cases; missed=0; \
@@ -138,14 +142,17 @@ check-flow-cases: $(FLOW_DIR)/3_place.odb
 RULE_THREADS ?= $(PNR_THREADS)
 rule_pnr = $(subst -threads $(PNR_THREADS),-threads $(RULE_THREADS),$(PNR))
 
+# routed layout of the rule checks, a path without extension; the reports go beside it
+CHECK_LAYOUT ?= $(FLOW_DIR)/6_final
+
 .PHONY: rule-report reserved-track-drc check-rule-cases check-rule-report-cases check-reserved-track-cases flow-report
-rule-report: $(FLOW_DIR)/6_final.odb
-	RULE_LAYOUT=$< RULE_REPORT=$(FLOW_DIR)/6_final.rules $(rule_pnr) scripts/rule_report.tcl
+rule-report: $(CHECK_LAYOUT).odb
+	RULE_LAYOUT=$< RULE_REPORT=$(CHECK_LAYOUT).rules $(rule_pnr) scripts/rule_report.tcl
 
 # DRC of the GDS with a chip wire on every reserved Metal5 track
 RESERVED_DRC_CORES ?= 8
-reserved-track-drc: $(FLOW_DIR)/6_final.gds
-	$(PYTHON_EXE) scripts/reserved_track_drc.py $< $(FLOW_DIR)/6_final.def --out $(FLOW_DIR)/reserved_tracks \
+reserved-track-drc: $(CHECK_LAYOUT).gds
+	$(PYTHON_EXE) scripts/reserved_track_drc.py $< $(CHECK_LAYOUT).def --out $(dir $(CHECK_LAYOUT))reserved_tracks \
 		--cores $(RESERVED_DRC_CORES)
 
 # each rule script must fail on each of its bad cases
