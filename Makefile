@@ -16,8 +16,8 @@ SIGNOFF_CORES ?= 8
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, coverage, flow to placement, early sign-off, equivalence, floorplan"
-	@echo "make signoff   the whole flow to GDS, the whole sign-off run and the project's own checks"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC into build/handoff/"
+	@echo "make signoff   both layouts to GDS, release 1.0 and its output-enable ECO, both sign-off runs and the project's own checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the ECO layout into build/handoff/"
 	@echo "make model     protocol models (outside CI)"
 
 lock:
@@ -43,9 +43,27 @@ eco_check_layout = CHECK_LAYOUT=$(ECO_FLOW_DIR)/7_eco FLOORPLAN_LAYOUT=$(ECO_FLO
 own-checks-eco: $(ECO_FLOW_DIR)/7_eco.gds $(ECO_FLOW_DIR)/7_eco.odb
 	$(MAKE) --no-print-directory $(own_checks) $(eco_check_layout)
 
-signoff: finish
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
-	$(MAKE) --no-print-directory own-checks
+# both sign-off runs side by side on half the cores each, then the own checks of both layouts; every part runs
+# to its end and notes a failure in signoff_failures, and the target fails unless both verdicts are SIGNOFF PASS
+# and every own check passes
+signoff_failures = build/signoff/failures.txt
+
+signoff: finish eco-layout
+	@mkdir -p build/signoff; rm -f $(signoff_failures)
+	@cores=$$(( $(SIGNOFF_CORES) / 2 )); [ $$cores -ge 1 ] || cores=1; \
+	echo "sign-off of release 1.0 and of the ECO on $$cores cores each, logs in build/signoff/full.log and eco.log"; \
+	signoff run $(CONFIG) -j $$cores --out build/signoff/full > build/signoff/full.log 2>&1 & full=$$!; \
+	signoff run $(ECO_CONFIG) -j $$cores --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
+	wait $$full; full_status=$$?; wait $$eco; eco_status=$$?; \
+	for run in full:$$full_status eco:$$eco_status; do \
+		name=$${run%:*}; status=$${run#*:}; verdict=$$(tail -n 1 build/signoff/$$name.log); \
+		echo "sign-off $$name: exit $$status, $$verdict"; \
+		[ $$status -eq 0 ] && echo "$$verdict" | grep -Eq '^SIGNOFF PASS( |$$)' || echo "sign-off $$name" >> $(signoff_failures); \
+	done
+	$(MAKE) --no-print-directory -k own-checks || echo "own checks of release 1.0" >> $(signoff_failures)
+	$(MAKE) --no-print-directory -k own-checks-eco || echo "own checks of the ECO" >> $(signoff_failures)
+	@if [ -s $(signoff_failures) ]; then sed 's/^/failed: /' $(signoff_failures); exit 1; fi
+	@echo "signoff: both verdicts SIGNOFF PASS, every own check passed"
 
 record: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full
