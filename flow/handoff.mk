@@ -1,15 +1,36 @@
 FLOW_DIR ?= build/flow
-HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
+
+# the layout handed off: release-1.1, the output-enable ECO, or release-1.0 for comparison, whose views
+# go into a folder of their own; the ECO's folders come from its make include, which must be read first
+HANDOFF_LAYOUT ?= release-1.1
+ifeq ($(HANDOFF_LAYOUT)$(ECO_FLOW_DIR),release-1.1)
+$(error the hand-off of release-1.1 needs ECO_FLOW_DIR from the output-enable make include)
+else ifeq ($(HANDOFF_LAYOUT),release-1.1)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_STEM ?= $(ECO_FLOW_DIR)/7_eco
+HANDOFF_CHAINS ?= $(ECO_FLOW_DIR)/7_eco.chains
+HANDOFF_PINS ?= $(ECO_FLOW_DIR)/bypass_pins.csv
+HANDOFF_CONFIG ?= $(ECO_CONFIG)
+SIGNOFF_DIR ?= build/signoff/eco
+else ifeq ($(HANDOFF_LAYOUT),release-1.0)
+HANDOFF_DIR ?= build/handoff-1.0
+HANDOFF_STEM ?= $(FLOW_DIR)/6_final
+HANDOFF_CHAINS ?= $(FLOW_DIR)/3_place.chains
+HANDOFF_PINS ?= $(FLOW_DIR)/bypass_pins.csv
 HANDOFF_CONFIG ?= signoff/merestone_xbar.toml
 SIGNOFF_DIR ?= build/signoff/full
+else
+$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not release-1.1 or release-1.0)
+endif
+
 handoff_corners = slow typ fast
 handoff_modes = func scan
 handoff_readback = $(HANDOFF_DIR)/readback
 
 # the hand-off sessions run on their own thread count, which leaves the flow's stamps alone
 handoff_pnr = $(subst -threads $(PNR_THREADS),-threads $(HANDOFF_THREADS),$(PNR))
-handoff_environment = FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS)
+handoff_environment = FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEM=$(HANDOFF_STEM) PNR_THREADS=$(HANDOFF_THREADS)
 handoff_cell_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 handoff_views_script = $(PYTHON_EXE) scripts/handoff_views.py
@@ -46,17 +67,17 @@ define handoff_stamp
 endef
 
 # copies
-$(HANDOFF_DIR)/merestone_xbar.gds: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/merestone_xbar.gds: $(HANDOFF_STEM).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/merestone_xbar.v: $(FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/merestone_xbar.v: $(HANDOFF_STEM).odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/6_final.v $@
+	cp $(HANDOFF_STEM).v $@
 
-$(HANDOFF_DIR)/bypass_pin_order.csv: $(FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/bypass_pin_order.csv: $(HANDOFF_STEM).odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/bypass_pins.csv $@
+	cp $(HANDOFF_PINS) $@
 
 # parasitics
 # sign-off extracts once with the platform's rules and scales the capacitance for the slow and fast corners
@@ -64,8 +85,8 @@ $(HANDOFF_DIR)/bypass_pin_order.csv: $(FLOW_DIR)/6_final.odb
 spef_scale_slow = 1.12
 spef_scale_fast = 0.88
 
-$(HANDOFF_DIR)/merestone_xbar_typ.spef: $(FLOW_DIR)/6_final.odb flow/handoff_parasitics.tcl
-	$(call handoff_timed,$(HANDOFF_DIR)/parasitics.log,FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+$(HANDOFF_DIR)/merestone_xbar_typ.spef: $(HANDOFF_STEM).odb flow/handoff_parasitics.tcl
+	$(call handoff_timed,$(HANDOFF_DIR)/parasitics.log,FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEM=$(HANDOFF_STEM) \
 		$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl,$@)
 
 $(HANDOFF_DIR)/merestone_xbar_slow.spef $(HANDOFF_DIR)/merestone_xbar_fast.spef: $(HANDOFF_DIR)/merestone_xbar_%.spef: \
@@ -74,7 +95,7 @@ $(HANDOFF_DIR)/merestone_xbar_slow.spef $(HANDOFF_DIR)/merestone_xbar_fast.spef:
 	@grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' $@ || { echo "handoff: $< has no capacitance unit of 1 PF to scale"; rm -f $@; exit 1; }
 
 # abstract, with antenna areas from the cells behind each port
-$(HANDOFF_DIR)/abstract.sha: $(FLOW_DIR)/6_final.odb FORCE
+$(HANDOFF_DIR)/abstract.sha: $(HANDOFF_STEM).odb FORCE
 	$(call handoff_stamp,$@,$< flow/setup.tcl flow/rules.tcl flow/handoff.tcl)
 
 $(HANDOFF_DIR)/abstract.lef: $(HANDOFF_DIR)/abstract.sha
@@ -98,9 +119,9 @@ $(HANDOFF_DIR)/merestone_xbar.%.views.sdc: $(HANDOFF_DIR)/merestone_xbar.%.sdc
 # timing views, one corner and mode a session
 # handoff_view MODE CORNER
 define handoff_view
-$(HANDOFF_DIR)/timing_$(1)_$(2).sha: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/merestone_xbar_$(2).spef \
+$(HANDOFF_DIR)/timing_$(1)_$(2).sha: $(HANDOFF_STEM).odb $(HANDOFF_DIR)/merestone_xbar_$(2).spef \
 		$(HANDOFF_DIR)/merestone_xbar.$(1).views.sdc FORCE
-	$$(call handoff_stamp,$$@,$(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/merestone_xbar_$(2).spef \
+	$$(call handoff_stamp,$$@,$(HANDOFF_STEM).odb $(HANDOFF_DIR)/merestone_xbar_$(2).spef \
 		$(HANDOFF_DIR)/merestone_xbar.$(1).views.sdc flow/setup.tcl flow/rules.tcl flow/handoff.tcl --text "$(1) $(2)")
 
 $(HANDOFF_DIR)/merestone_xbar_$(1)_$(2).lib: $(HANDOFF_DIR)/timing_$(1)_$(2).sha
@@ -149,8 +170,8 @@ $(handoff_readback)/lef.txt: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/by
 		--config $(HANDOFF_CONFIG),$@)
 	@mv $@.log $@
 
-$(handoff_readback)/netlist.txt: $(HANDOFF_DIR)/merestone_xbar.v $(FLOW_DIR)/3_place.chains scripts/handoff_views.py
-	$(call handoff_timed,$@.log,$(handoff_views_script) check-netlist $< --chains $(FLOW_DIR)/3_place.chains,$@)
+$(handoff_readback)/netlist.txt: $(HANDOFF_DIR)/merestone_xbar.v $(HANDOFF_CHAINS) scripts/handoff_views.py
+	$(call handoff_timed,$@.log,$(handoff_views_script) check-netlist $< --chains $(HANDOFF_CHAINS),$@)
 	@mv $@.log $@
 
 $(handoff_readback)/gds.txt: $(HANDOFF_DIR)/merestone_xbar.gds $(HANDOFF_DIR)/merestone_xbar.lef scripts/handoff_views.py

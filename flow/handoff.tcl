@@ -3,6 +3,7 @@ source $flow_dir/rules.tcl
 
 set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
+set layout [expr {[info exists ::env(HANDOFF_STEM)] ? $::env(HANDOFF_STEM) : "$build_dir/6_final"}]
 
 # corner: cell view, sram view
 set handoff_corners {
@@ -20,7 +21,7 @@ foreach name $macros {
 # abstract
 # a scratch session: the reserved-track blockages go, and the database is not written back
 if {$step eq "abstract"} {
-    read_db $build_dir/6_final.odb
+    read_db $layout.odb
     set block [ord::get_db_block]
 
     # cells behind each port, for the antenna values of the abstract
@@ -72,7 +73,7 @@ read_liberty $platform_dir/lib/$cell_lib.lib
 foreach name $macros {
     read_liberty [macro_view ${name}_$macro_corner lib]
 }
-read_db $build_dir/6_final.odb
+read_db $layout.odb
 
 # timing view of one corner and mode
 # one corner a session, or the fast view gets the slow clock-to-output

@@ -6,6 +6,7 @@ read_lef $cell_lef
 foreach name $macros {
     read_lef [macro_view $name lef]
 }
-read_def $build_dir/6_final.def
+set layout [expr {[info exists ::env(HANDOFF_STEM)] ? $::env(HANDOFF_STEM) : "$build_dir/6_final"}]
+read_def $layout.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(HANDOFF_DIR)/${design}_typ.spef
