@@ -15,7 +15,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: help test lock bench early signoff own-checks own-checks-eco record reference-model
 
 help:
-	@echo "make test      checks run by CI: lock, design, bench, mutants, coverage, flow to placement, early sign-off, equivalence, floorplan"
+	@echo "make test      checks run by CI: lock, design, bench, mutants, coverage, the ECO's bench, flow to placement, early sign-off, equivalence, floorplan"
 	@echo "make signoff   both layouts to GDS, release 1.0 and its output-enable ECO, both sign-off runs and the project's own checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the ECO layout into build/handoff/"
 	@echo "make model     protocol models (outside CI)"

@@ -21,9 +21,10 @@ step() {
 }
 
 signoff_verdict() {
-  local out=$1
-  shift
-  signoff run signoff/merestone_xbar.toml "$@" -j 8 --out "$out" | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" -j 8 --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
@@ -31,9 +32,15 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-step "function checks" signoff_verdict build/ci/function --only lock,design,bench,mutants,coverage
+eco_function() {
+  make --no-print-directory eco-sources || return 1
+  signoff_verdict signoff/merestone_xbar_eco.toml build/ci/eco_function --only lock,design,bench
+}
+
+step "function checks" signoff_verdict signoff/merestone_xbar.toml build/ci/function --only lock,design,bench,mutants,coverage
+step "function checks of the output-enable ECO" eco_function
 step "flow to global placement" make --no-print-directory ci-flow
-step "early sign-off on the placed layout" signoff_verdict build/ci/early --early build/flow/3_place.def
+step "early sign-off on the placed layout" signoff_verdict signoff/merestone_xbar.toml build/ci/early --early build/flow/3_place.def
 step "equivalence of the placed netlist" make --no-print-directory equivalence-placed
 step "floorplan and scan targets" python3 scripts/check_floorplan.py build/flow/3_place.def
 
