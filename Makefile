@@ -40,7 +40,7 @@ eco_check_layout = CHECK_LAYOUT=$(ECO_FLOW_DIR)/7_eco FLOORPLAN_LAYOUT=$(ECO_FLO
 	FLOORPLAN_NETLIST=$(ECO_SYNTH_DIR)/merestone_xbar.v SIMCHECK_NETLIST=$(ECO_FLOW_DIR)/7_eco.v \
 	SIMCHECK_CHAINS=$(ECO_FLOW_DIR)/7_eco.chains SIMCHECK_DIR=$(ECO_DIR)/simcheck
 
-own-checks-eco: $(ECO_FLOW_DIR)/7_eco.gds $(ECO_FLOW_DIR)/7_eco.odb
+own-checks-eco: $(addprefix $(ECO_FLOW_DIR)/7_eco,.gds .odb .def .v .chains)
 	$(MAKE) --no-print-directory $(own_checks) $(eco_check_layout)
 
 # both sign-off runs side by side on half the cores each, then the own checks of both layouts; every part runs
