@@ -75,7 +75,8 @@ $(HANDOFF_DIR)/merestone_xbar.v: $(HANDOFF_STEM).odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_STEM).v $@
 
-$(HANDOFF_DIR)/bypass_pin_order.csv: $(HANDOFF_STEM).odb
+# the ECO's pin order is copied beside its GDS, by the GDS's rule
+$(HANDOFF_DIR)/bypass_pin_order.csv: $(HANDOFF_STEM).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_PINS) $@
 
