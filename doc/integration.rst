@@ -3,14 +3,45 @@ Integration notes
 
 Merestone-XBAR is delivered as a hard block, ``merestone_xbar``, placed by the
 chip under another block's bus and the chip's own routing. ``make handoff``
-builds the views below into build/handoff/ from the routed database of ``make
-signoff``, and reads each of them back. Figures in this document come from the
+builds the views below into build/handoff/ from the routed database of the
+release 1.1 ECO, and reads each of them back. Figures in this document come from the
 checking-depth-2 layout, run d2 (run record "Hand-off views of the depth-2
 layout"). The signed-off clean rebuilds, run clean-4 (run record "Release
 candidate: clean rebuild at depth 2 with SIGNOFF PASS") and run rel-1 of
 release 1.0 (run record "Release 1.0: clean rebuild of the release commit"),
 built the same netlist and gave the same timing, clock arrival and port slack
 figures within 1 ps.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``OUTPUT_ENABLE`` register (interface specification,
+Registers and Lookup) as an ECO on the routed release 1.0 layout. For the chip
+it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - pins, pin shapes and pin order, the bypass pin order
+     - unchanged
+   * - die and core outline, SRAM places, supply grid and its pins
+     - unchanged
+   * - registers
+     - ``OUTPUT_ENABLE`` at 0x010 (reset 0x000000FF), ``ID`` reads 0x4D580002
+   * - scan chains
+     - one flop longer each, 2,063 or 2,064 flops; the chain order is in
+       build/eco/flow/7_eco.chains, so test patterns must be generated again
+   * - views
+     - new GDS, abstract (the ECO's wires are on Metal1 to Metal5 inside the
+       block), Liberty, netlist and SPEF; the SDC is unchanged
+
+``make signoff`` signs off both layouts, into build/signoff/full/ (release 1.0)
+and build/signoff/eco/ (release 1.1). ``make handoff`` builds the views of the
+ECO layout in build/eco/flow/ into build/handoff/, and ``make handoff
+HANDOFF_LAYOUT=release-1.0`` builds those of release 1.0 into
+build/handoff-1.0/.
 
 Views
 -----

@@ -390,35 +390,82 @@ write_def $build_dir/7_eco_placed.def
 rule_report $build_dir/7_eco_placed.def
 
 # routing of the changed nets
+# the wires of every net at a new cell or a rewired pin are taken out and routed again, and fill goes back
 set touched [dict create]
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-            dict set touched [$iterm getNet] 1
+
+proc route_changed_nets {} {
+    foreach inst $::new_cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                dict set ::touched [$iterm getNet] 1
+            }
         }
     }
-}
-foreach iterm $rewired_pins {
-    dict set touched [$iterm getNet] 1
-}
-dict for {net -} $touched {
-    $net setDoNotTouch 0
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach iterm $::rewired_pins {
+        dict set ::touched [$iterm getNet] 1
     }
+    dict for {net -} $::touched {
+        $net setDoNotTouch 0
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    dict for {net -} $::old_nets {
+        $net setDoNotTouch 0
+    }
+    dict for {inst record} $::old_cells {
+        $inst setDoNotTouch 0
+    }
+    hook trunk_layers [trunk_nets] $::trunk_layers
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $::build_dir/7_eco.drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -droute_end_iter 64 -verbose 1 {*}[hook route_options again]
 }
-dict for {net -} $old_nets {
-    $net setDoNotTouch 0
+
+route_changed_nets
+
+# timing repair on extracted wires
+# sign-off adds 5% OCV and 12% more wire capacitance at the slow corner, which took about 0.45 ns from the
+# paths through the read data override against this extraction, so paths through the change aim at 0.6 ns of
+# setup and 0.1 ns of hold here. Only new cells are added or resized, and the nets at them routed again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set slack_routed [dict create]
+foreach scene {slow fast} {
+    dict set slack_routed setup_$scene [worst_slack $scene max]
+    dict set slack_routed hold_$scene [worst_slack $scene min]
 }
-dict for {inst record} $old_cells {
-    $inst setDoNotTouch 0
+puts "eco: routed slack [dict get $slack_routed setup_slow] ns setup (slow), [dict get $slack_routed hold_fast] ns hold (fast)"
+set setup_aim 0.6
+set hold_aim 0.1
+set timing_cells 0
+if {min([dict get $slack_routed setup_slow], [dict get $slack_routed setup_fast]) < $setup_aim
+    || min([dict get $slack_routed hold_slow], [dict get $slack_routed hold_fast]) < $hold_aim} {
+    remove_fillers
+    global_route -start_incremental
+    dict for {inst record} $old_cells {
+        $inst setDoNotTouch 1
+    }
+    dict for {net -} $old_nets {
+        if {![dict exists $touched $net]} {
+            $net setDoNotTouch 1
+        }
+    }
+    set cells_before_timing [llength [$block getInsts]]
+    repair_timing -setup -setup_margin $setup_aim -sequence size,swap
+    repair_timing -hold -hold_margin $hold_aim
+    set timing_cells [expr {[llength [$block getInsts]] - $cells_before_timing}]
+    foreach inst [$block getInsts] {
+        if {![dict exists $old_cells $inst] && [[$inst getMaster] getType] ne "CORE_SPACER"
+            && [lsearch -exact $new_cells $inst] < 0} {
+            lappend new_cells $inst
+        }
+    }
+    legalize_new_cells
+    route_changed_nets
+    puts "eco: $timing_cells cells added by timing repair"
 }
-hook trunk_layers [trunk_nets] $trunk_layers
-global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $build_dir/7_eco.drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -droute_end_iter 64 -verbose 1 {*}[hook route_options again]
 set antenna_faults [check_antennas -report_file $build_dir/7_eco.antenna]
 set wiring_faults [check_wiring]
 
@@ -450,7 +497,7 @@ foreach inst [$block getInsts] {
     }
 }
 set figures [dict create cells_added $added cells_moved $moved patch_registers [llength $new_flops] \
-    repair_buffers $repair_cells nets_routed [dict size $touched] router_markers [llength [read_markers $build_dir/7_eco.drc]] \
+    repair_buffers $repair_cells timing_cells $timing_cells nets_routed [dict size $touched] router_markers [llength [read_markers $build_dir/7_eco.drc]] \
     antenna_nets $antenna_faults wiring_faults $wiring_faults]
 dict for {key value} $slack_before {
     dict set figures ${key}_before_ns $value
