@@ -17,7 +17,7 @@ gatesim-clean3,gate-level runs of the fixed bench (d8903c2) on the clean-3 netli
 clean-4,make signoff and make handoff from a clean checkout of f5b3d20 (SIGNOFF PASS; own checks and hand-off pass),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_clean4.rst
 bench-clean4,bench coverage gate-level runs and mutants of 7d631b4 on the clean-4 netlists and layout (PASS; partial run),2,55088,57202,,,,,,,signoff_clean4.rst
 rel-1,make signoff and make handoff from a clean checkout of the release commit ae42f0b (SIGNOFF PASS with the die-area goal; own checks and hand-off pass),2,55088,57202,1.103,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_rel1.rst
-eco-1,ECO stage on the rel-1 layout (routed; 12 drivers over the fanout of 8),2,,57507 (305 added),0.283 (stage),0,0.081 (stage),,0,die 5.3832 mm2,eco_1.rst
-eco-2,ECO stage; partial sign-off of logic timing and layout (pass),2,,57540 (338 added),0.074,0,0.039,,0,die 5.3832 mm2; utilisation 55.93%,eco_1.rst
-eco-3,ECO stage with setup and hold repair by buffering (not kept),2,,57620 (418 added),0.832 (stage),0,0.089 (stage),,0,die 5.3832 mm2,eco_1.rst
-eco-4,ECO stage with repair by sizing; partial sign-off (pass),2,,57541 (339 added),0.476,0,0.078,,0,die 5.3832 mm2; utilisation 55.93%,eco_1.rst
+eco-1,ECO stage on the rel-1 layout (routed; 12 drivers over the fanout of 8),2,,305 added to the 1.0 layout,0.283 (stage),0,0.081 (stage),,0,die 5.3832 mm2,eco_1.rst
+eco-2,ECO stage; partial sign-off of logic timing and layout (pass),2,,338 added to the 1.0 layout,0.074,0,0.039,,0,die 5.3832 mm2; utilisation 55.93%,eco_1.rst
+eco-3,ECO stage with setup and hold repair by buffering (not kept),2,,418 added to the 1.0 layout,0.832 (stage),0,0.089 (stage),,0,die 5.3832 mm2,eco_1.rst
+eco-4,ECO stage with repair by sizing; partial sign-off (pass),2,,339 added to the 1.0 layout,0.476,0,0.078,,0,die 5.3832 mm2; utilisation 55.93%,eco_1.rst
