@@ -175,7 +175,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
      for (int i = 0; i < 10; i++) begin
        reg_write(unlisted[i], 32'hFFFF_FFFF);
        reg_check(unlisted[i]);
-@@ -2616,6 +2648,314 @@
+@@ -2616,6 +2648,308 @@
      for (int p = 0; p < 7; p++) reg_check(table_address(p, 3));
    endtask
  
@@ -190,12 +190,6 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +  logic [7:0] sweep_bitmap_of [SWEEP_ROUNDS * 16];
 +  logic [7:0] sweep_old [SWEEP_ROUNDS * 16];
 +  logic [7:0] sweep_new [SWEEP_ROUNDS * 16];
-+
-+  // loops that make AXI accesses run to these variables rather than to constants, so that Verilator
-+  // does not unroll them and inline every access
-+  int port_count = 8;
-+  int round_count = SWEEP_ROUNDS;
-+  int strobe_count = 15;
 +
 +  task automatic enable_write(logic [7:0] value);
 +    reg_write(ADDRESS_OUTPUT_ENABLE, {24'($urandom), value});
@@ -250,7 +244,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +      reg_write_strobe(ADDRESS_OUTPUT_ENABLE + 12'(a), 32'h0000_00C3, 4'hF);
 +      reg_check(ADDRESS_OUTPUT_ENABLE + 12'(a));
 +    end
-+    for (int s = 0; s < strobe_count; s++) reg_write_strobe(ADDRESS_OUTPUT_ENABLE, 32'h0000_00C3, 4'(s));
++    for (int s = 0; s < 15; s++) reg_write_strobe(ADDRESS_OUTPUT_ENABLE, 32'h0000_00C3, 4'(s));
 +    enable_expect(8'h5A, "after misaligned and partial writes");
 +    reg_check(12'h014);
 +  endtask
@@ -261,17 +255,17 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +    int first;
 +    int dropped [8];
 +    int taken [8];
-+    for (int p = 0; p < port_count; p++) begin
++    for (int p = 0; p < 8; p++) begin
 +      table_write(p, 50, make_entry(1'b1, 1'b0, 8'hF0, 6'($urandom)));
 +      table_write(p, 52, make_entry(1'b1, 1'b1, 8'hF0, 6'($urandom)));
 +      table_write(p, 51, make_entry(1'b1, 1'b0, 8'h80 | 8'(1 << ((p + 1) % 4)), 6'($urandom)));
 +      table_write(p, 53, make_entry(1'b1, 1'b1, 8'h40 | 8'(1 << ((p + 1) % 4)), 6'($urandom)));
 +    end
 +    enable_write(8'h0F);
-+    for (int p = 0; p < port_count; p++) reg_check(table_address(p, 50 + p % 4));
++    for (int p = 0; p < 8; p++) reg_check(table_address(p, 50 + p % 4));
 +    void'(acquire(8'hFF, 50, cycle_now + 8));
 +    drain(600);
-+    for (int p = 0; p < port_count; p++) begin
++    for (int p = 0; p < 8; p++) begin
 +      reg_read(counter_address(p, DROP_TABLE), data);
 +      dropped[p] = int'(data);
 +      reg_read(counter_address(p, CELLS_IN), data);
@@ -289,7 +283,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +    drain(800);
 +    masked_cells(cycle_now + 8, 8'hF0);
 +    drain(800);
-+    for (int p = 0; p < port_count; p++) begin
++    for (int p = 0; p < 8; p++) begin
 +      reg_read(counter_address(p, DROP_TABLE), data);
 +      if (int'(data) != dropped[p] + 14)
 +        fail($sformatf("DROP_TABLE of port %0d went from %0d to %0d with 14 fully masked cells", p, dropped[p], data));
@@ -319,7 +313,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +    logic [7:0] seen;
 +    int covered [8][SWEEP_SPAN];
 +
-+    for (int p = 0; p < port_count; p++) begin
++    for (int p = 0; p < 8; p++) begin
 +      table_write(p, 57, make_entry(1'b1, 1'b0, sweep_bitmap(8'h0F, p), 6'($urandom)));
 +      table_write(p, 48, make_entry(1'b1, 1'b0, sweep_bitmap(8'h55, p), 6'($urandom)));
 +      for (int i = 0; i < SWEEP_SPAN; i++) covered[p][i] = 0;
@@ -334,7 +328,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +    found = 0;
 +    answer_latest = 0;
 +    accept = cycle_now;
-+    for (int round = 0; round < round_count; round++) begin
++    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
 +      if (round == SWEEP_ROUNDS / 2) begin
 +        wait_until(accept + SWEEP_FIRST + SWEEP_SPAN + 10);
 +        value = 8'h55;
@@ -414,7 +408,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +    logic [15:0] entry;
 +
 +    enable_write(OUTPUT_ENABLE_RESET);
-+    for (int p = 0; p < port_count; p++)
++    for (int p = 0; p < 8; p++)
 +      for (int v = 58; v < 61; v++)
 +        table_write(p, v, make_entry(1'b1, v == 60, random_bitmap($urandom_range(5, 2)), 6'($urandom)));
 +    disabled = random_bitmap(3);
@@ -469,7 +463,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
 +    reg_check(ADDRESS_OUTPUT_ENABLE);
 +    wait_sweep();
 +    enable_expect(OUTPUT_ENABLE_RESET, "after a core reset");
-+    for (int p = 0; p < port_count; p++) table_write(p, 62, make_entry(1'b1, 1'(p % 2), 8'hFF, 6'($urandom)));
++    for (int p = 0; p < 8; p++) table_write(p, 62, make_entry(1'b1, 1'(p % 2), 8'hFF, 6'($urandom)));
 +    first = acquire(8'hFF, 63, cycle_now + 8);
 +    for (int p = 0; p < 8; p++) void'(send_exact(p, first + 16 * p, 62));
 +    drain(1000);
@@ -490,7 +484,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
    // four inputs of one table group at full rate, aligned and staggered
    task automatic run_table_group();
      int first;
-@@ -3568,6 +3908,7 @@
+@@ -3568,6 +3902,7 @@
        "core_reset": run_core_reset();
        "reset_mid_traffic": run_reset_mid_traffic();
        "axi_reset": run_axi_reset();
@@ -498,7 +492,7 @@ diff -Naur a/tb/merestone_xbar_tb.sv b/tb/merestone_xbar_tb.sv
        "table_group": run_table_group();
        "far_slot": run_far_slot();
        "stuck_start": begin
-@@ -3590,6 +3931,7 @@
+@@ -3590,6 +3925,7 @@
          "reset_mid_traffic": run_reset_mid_traffic();
          "contention": run_contention();
          "cell_slots": run_cell_slots();
