@@ -1097,3 +1097,168 @@ Weaknesses
   simulated time, and between 35 s and 55 s in all depending on the load of
   the machine, so sign-off's 40 s is not met under load. ``stuck_start``
   alone takes more than a quarter of it.
+
+Release 1.1: output enables
+---------------------------
+
+Release 1.1 adds ``OUTPUT_ENABLE`` at 0x010. The bench change for it is kept
+beside the RTL change as a patch of the ECO, and the ECO's sign-off
+configuration runs the patched bench on the patched RTL. The bench keeps a
+shadow of the register like the other configuration registers, and every lookup
+takes the entry's bitmap AND the register as the bench judges it 8 cycles after
+the cell's arrival. A write of the register opens the same window as a table
+write. A cell whose first word arrives in it may take either value, and the
+bench keeps both masked entries until the first copy shows which one was used.
+A core reset sets the shadow to 0xFF and an AXI reset leaves it. The release
+1.0 runs follow the release 1.1 register map: ``axi`` expects ID 0x4D580002,
+checks the reset value and access types of ``OUTPUT_ENABLE``, and takes 0x014
+in place of 0x010 as an unlisted address.
+
+The test ``output_enable`` follows ``axi_reset`` in one simulation
+(``+test=axi_reset+output_enable``), because all twelve runs of sign-off are
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - What it checks
+   * - register
+     - The reset value 0xFF before any write, read-back of a written value
+       with the upper data bits dropped, SLVERR at 0x011 to 0x013 and for
+       every partial strobe with the value kept, ID 0x4D580002, OKAY at
+       0x010 and DECERR at 0x014.
+   * - fully masked cells
+     - With outputs 0 to 3 on, entries for outputs 4 to 7 read back as
+       stored. On every port, 14 cells whose bitmap lies wholly in the outputs
+       that are off, of both classes and some of them cut short, add exactly
+       14 to ``DROP_TABLE`` and nothing to ``CELLS_IN``. Cells of the same
+       classes between them leave at exactly 7 + d on the outputs left on.
+       An AXI reset in the middle of this traffic keeps the written value,
+       which the first access after it reads back.
+   * - sweep
+     - Sixteen writes 96 cycles apart, each with two cells per port whose
+       first words arrive from 12 cycles before to 19 cycles after the write
+       is accepted, so that every port sees every offset. Each write turns
+       every output over (0x0F and 0xF0, then 0x55 and 0xAA), and every entry
+       holds two outputs of each set, so the two bitmaps a cell may take are
+       disjoint. Each cell must reach exactly the old masked bitmap or exactly
+       the new one, the old one if its first word arrived 8 or more cycles
+       before acceptance and the new one if it arrived after the response.
+       Every port must see every offset from 10 cycles before acceptance to
+       2 cycles after the latest response.
+   * - backlog
+     - Multicast cells (fan-out 2 to 5, both classes) at one cell per port
+       per slot for eight slots leave at least 32 cells queued. A write then
+       turns three random outputs off, eight more slots of cells follow, and
+       a last write turns every output on again. Cells queued before the
+       change reach every output of their stored bitmap, some of their copies
+       must leave on the outputs that are off after the change, and the later
+       cells reach exactly the outputs left on. Every counter is then read.
+   * - core reset
+     - A core reset in mid-traffic after a write of 0x42. The register reads
+       0xFF in the first access after the reset and after the sweep, and a
+       broadcast from every port then reaches all eight outputs at exactly
+       7 + d.
+
+No cell arrives inside the window of a write except in the sweep, because the
+bench can tell the two values apart by the first copy only when the two masked
+bitmaps are disjoint.
+
+Release 1.1 results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Check
+     - Result
+     - Run
+   * - bench, 12 runs, patched bench on the patched RTL
+     - pass, 48 s of simulation in all (over the 40 s of sign-off, as
+       before). ``axi_reset+output_enable`` takes 121 us and 2.2 s, of
+       which ``output_enable`` 75 us, against 46 us and 1.1 s for
+       ``axi_reset`` alone on the release 1.0 bench. ``stuck_start`` stays
+       the longest run (632 us, 11.3 s)
+     - ``signoff run signoff/merestone_xbar_eco.toml --only
+       lock,design,bench -j 6``, out folder eco_bench_final, on 6544393
+   * - sweep, seeds 1 to 4
+     - 256 cells, all with one value for the whole bitmap. The old value up
+       to 7 cycles after acceptance, the new one from 8 cycles after, every
+       response within 13 cycles of acceptance, 168 cells in the window
+     - same run, and its build run by hand with ``+seed=2`` to ``4``
+   * - backlog, seeds 1 to 4
+     - three outputs off (0x94, 0x43, 0x26, 0x54) with 93, 132, 95 and 128
+       copies of queued cells still to send on them, every copy delivered
+     - same runs
+   * - planted fault ``mask_not_applied``
+     - fail, "output 4 carries cell 407 from port 0, which must not leave"
+       (a fully masked cell), 16 errors
+     - ``signoff run signoff/merestone_xbar_eco.toml --only faults -j 6``,
+       out folder eco_faults, on d1b199f
+   * - planted fault ``axi_reset_clears_enable``
+     - fail in ``axi_reset`` and ``short_reset``, "cell 54 from port 0
+       (arrival 1617) reached outputs 00 of 84"
+     - same run
+   * - planted fault ``unmasked_empty_test``
+     - the faults check fails: the patched RTL does not elaborate in
+       Verilator (a member selected from a cast, ``ingress.sv`` line 236),
+       so no run goes from pass to fail
+     - same run
+   * - the same fault with the cast through a named signal, on a copy
+       outside the repository
+     - fail in ``output_enable``: ``DROP_TABLE`` of every port 0 where 7 are
+       expected, ``CELLS_IN`` too high, after the fully masked cells of the
+       acquisition. With assertions on, the RTL assertion
+       ``take_bitmap_nonzero`` fires first (57.9 us)
+     - the bench built by hand with sign-off's Verilator options, with and
+       without ``--no-assert``
+   * - release 1.0 RTL, patched bench
+     - fail. ``axi_reset`` reads ID 0x4D580001. ``output_enable`` gets DECERR
+       and data 0 at 0x010, and then fully masked cells leave on outputs 4
+       to 7 ("output 4 carries cell 407 from port 0, which must not leave")
+     - the bench built by hand on rtl/ without the ECO's RTL patch
+   * - mutants, default draw on the patched RTL
+     - 29 of 30 (bar 26) and 17 of 20 in control logic (bar 14). The
+       survivors are of the kinds listed under Weaknesses: bit 10 of the crossbar's OR,
+       bit 13 of ``CELLS_OUT`` of port 4, and the reset term of two clock-gate
+       enables (``u_pair_gate`` of input 1, ``u_token_gate`` of input 0). The
+       draw holds one mutant of the output-enable logic, in the held entry's
+       bit 1 of ``ingress``, which was proved equivalent, so no survivor lies
+       in the new logic. The mutants list names
+       ``axi_reset+output_enable`` as the catching run for 5 mutants
+     - ``signoff run signoff/merestone_xbar_eco.toml --only
+       lock,design,bench,mutants,coverage -j 6``, out folder eco_function,
+       on d1b199f
+   * - coverage of the patched RTL
+     - lines 99.76% (830 of 832), branches 99.42% (345 of 347). Not reached:
+       ``ring_stop.sv`` lines 321 and 322 and the else of line 363, all in
+       release 1.0 logic
+     - same run
+
+The bench of d1b199f differs from that of 6544393 only in loop bounds held in
+variables. The runs on the release 1.0 RTL and on the copy with the named
+signal used the bench of 6544393 with one pragma more, which kept the pure
+function ``sweep_bitmap`` out of line. Neither difference changes a check. The
+faults check keeps ``unmasked_empty_test`` as a miss until the fault itself
+elaborates.
+
+Weaknesses of the release 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Verilator's conversion of the bench took 349 s to 448 s in the sign-off runs
+  above, against 193 s for the release 1.0 bench on the patched RTL earlier on
+  the same day (sign-off's whole ``bench`` check 464 s to 574 s against
+  278 s). The load of the machine moves these times, but the increase is
+  larger than that. Every AXI task is inlined at each call, and the test is
+  called from both places where a run names its tests. Loop bounds held in
+  variables (the bench of d1b199f) made no difference.
+* Only the sweep offers cells inside the window of a write, and there the two
+  possible bitmaps of each cell are disjoint by construction. A fault that
+  takes one value for some outputs and the other for the rest is found as a
+  copy outside both bitmaps or as a missing copy, but not for bitmaps that
+  overlap.
+* The RTL switches every port at the same offset (8 cycles after acceptance),
+  so the either-value cases of the specification are seen on one side only.
