@@ -1202,7 +1202,7 @@ Release 1.1 results
      - fail in ``axi_reset`` and ``short_reset``, "cell 54 from port 0
        (arrival 1617) reached outputs 00 of 84"
      - same run
-   * - planted fault ``unmasked_empty_test``
+   * - planted fault ``unmasked_empty_test``, as first written
      - the faults check fails: the patched RTL does not elaborate in
        Verilator (a member selected from a cast, ``ingress.sv`` line 236),
        so no run goes from pass to fail
@@ -1215,6 +1215,13 @@ Release 1.1 results
        ``take_bitmap_nonzero`` fires first (57.9 us)
      - the bench built by hand with sign-off's Verilator options, with and
        without ``--no-assert``
+   * - the three planted faults, ``unmasked_empty_test`` rewritten through a
+       named signal (875b00a)
+     - faults check 3 of 3: ``unmasked_empty_test`` is caught in
+       ``axi_reset+output_enable`` by the assertion ``take_bitmap_nonzero``
+       of ``input_queue``, the other two as above
+     - ``signoff run signoff/merestone_xbar_eco.toml --only faults -j 6``,
+       out folder build/signoff/eco_faults, on 875b00a
    * - release 1.0 RTL, patched bench
      - fail. ``axi_reset`` reads ID 0x4D580001. ``output_enable`` gets DECERR
        and data 0 at 0x010, and then fully masked cells leave on outputs 4
@@ -1242,8 +1249,8 @@ The bench of d1b199f differs from that of 6544393 only in loop bounds held in
 variables. The runs on the release 1.0 RTL and on the copy with the named
 signal used the bench of 6544393 with one pragma more, which kept the pure
 function ``sweep_bitmap`` out of line. Neither difference changes a check. The
-faults check keeps ``unmasked_empty_test`` as a miss until the fault itself
-elaborates.
+fault ``unmasked_empty_test`` was rewritten at 875b00a, and the faults check
+then passed on all three.
 
 Weaknesses of the release 1.1 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,3 +14,18 @@ merestone_xbar,setup_slack_ns,1.10346
 merestone_xbar,synth_cells,57202
 merestone_xbar,timed_endpoints,70936
 merestone_xbar,wire_length_um,6.09631e+06
+merestone_xbar-eco,bench_copies_lost,0
+merestone_xbar-eco,bench_egress_gbps,26.595
+merestone_xbar-eco,bench_latency_cycles,39
+merestone_xbar-eco,cell_area_um2,1.66568e+06
+merestone_xbar-eco,core_area_um2,5.30233e+06
+merestone_xbar-eco,die_area_um2,5.38318e+06
+merestone_xbar-eco,excepted_endpoints,0
+merestone_xbar-eco,exceptions,2
+merestone_xbar-eco,hold_slack_ns,0.078182
+merestone_xbar-eco,period_ns,8.573
+merestone_xbar-eco,power_mw,83.9447
+merestone_xbar-eco,setup_slack_ns,0.47616
+merestone_xbar-eco,synth_cells,57410
+merestone_xbar-eco,timed_endpoints,70968
+merestone_xbar-eco,wire_length_um,6.20184e+06
