@@ -424,11 +424,13 @@ measured on the routed release 1.0 layout of run rel-1. The structure of the
        the block's exact Metal5 shapes. An ECO wire on a Metal5 track that the
        1.0 abstract shows free is unseen by the chip, whose wire on that track
        shorts to it.
-     - The ECO routes its new and changed nets on Metal2 to Metal4, and the
-       frozen table keeps ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``,
-       so the 1.0 abstract stays exact. The GDS, netlist, SPEF and Liberty
-       views are written again from the ECO database.
-     - The ECO configuration's sign-off run (frozen).
+     - The plan and the integration notes say that the chip takes a new
+       abstract, and the hand-off writes the abstract with the GDS, netlist,
+       SPEF and Liberty views from the ECO database. Keeping the change off
+       Metal5 was not chosen, because the router's top layer holds for every
+       net that it routes, and lowering it on a routed database stops at the
+       old routing guides.
+     - ``make handoff`` on the ECO layout, which reads the abstract back.
    * - E8
      - low
      - The plan bounds the cells added at 600, twice its estimate, but the ECO
