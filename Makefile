@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 -include flow/output_enable.mk
 -include flow/handoff.mk
 
-.PHONY: help test lock bench early signoff own-checks own-checks-eco record reference-model
+.PHONY: help test lock bench early signoff own-checks own-checks-eco record reference-model eco-reference-model
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, coverage, the ECO's bench, flow to placement, early sign-off, equivalence, floorplan"
@@ -70,3 +70,7 @@ record: finish
 
 reference-model:
 	python3 model/reference/test_model.py
+
+# the reference model of release 1.1, from the ECO's patched copy
+eco-reference-model: eco-sources
+	python3 $(ECO_SOURCES)/model/reference/test_model.py
