@@ -24,7 +24,7 @@ signoff_verdict() {
   local config=$1
   local out=$2
   shift 2
-  signoff run "$config" "$@" -j 8 --out "$out" | tee "$out.log"
+  signoff run "$config" "$@" -j "${CI_CORES:-8}" --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
@@ -34,11 +34,23 @@ mkdir -p build/ci
 
 eco_function() {
   make --no-print-directory eco-sources || return 1
-  signoff_verdict signoff/merestone_xbar_eco.toml build/ci/eco_function --only lock,design,bench
+  CI_CORES=4 signoff_verdict signoff/merestone_xbar_eco.toml build/ci/eco_function --only lock,design,bench
+}
+
+# the ECO's bench runs beside the release 1.0 function checks, which take the longest; its output is
+# shown, and judged, once they are done
+rm -f build/ci/eco_function.status
+( eco_function > build/ci/eco_function.out 2>&1; echo $? > build/ci/eco_function.status ) &
+eco_job=$!
+
+eco_result() {
+  wait "$eco_job"
+  cat build/ci/eco_function.out
+  [ "$(cat build/ci/eco_function.status 2>/dev/null)" = 0 ]
 }
 
 step "function checks" signoff_verdict signoff/merestone_xbar.toml build/ci/function --only lock,design,bench,mutants,coverage
-step "function checks of the output-enable ECO" eco_function
+step "function checks of the output-enable ECO" eco_result
 step "flow to global placement" make --no-print-directory ci-flow
 step "early sign-off on the placed layout" signoff_verdict signoff/merestone_xbar.toml build/ci/early --early build/flow/3_place.def
 step "equivalence of the placed netlist" make --no-print-directory equivalence-placed
