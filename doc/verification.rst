@@ -1118,6 +1118,14 @@ The test ``output_enable`` follows ``axi_reset`` in one simulation
 (``+test=axi_reset+output_enable``), because all twelve runs of sign-off are
 taken.
 
+The reference model takes the register too (eco/model.patch): a lookup masks
+the entry's bitmap with the value written before its take cycle, and
+``make eco-reference-model`` runs the model's tests on the patched copy. Two
+of them are new. One masks a multicast entry and drops a fully masked cell in
+the table count, and one disables an output in the middle of a stream and
+checks that every cell taken before keeps its copy. Both fail on a model that
+does not apply the mask.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
