@@ -35,7 +35,10 @@ it changes the following:
        build/eco/flow/7_eco.chains, so test patterns must be generated again
    * - views
      - new GDS, abstract (the ECO's wires are on Metal1 to Metal5 inside the
-       block), Liberty, netlist and SPEF; the SDC is unchanged
+       block, and the abstract carries the block's Metal5 shapes), Liberty,
+       netlist and SPEF. The hand-off SDC keeps every budget and names another
+       register as the clock reference of the port budgets, chosen again from
+       the clock arrivals of the ECO layout
 
 ``make signoff`` signs off both layouts, into build/signoff/full/ (release 1.0)
 and build/signoff/eco/ (release 1.1). ``make handoff`` builds the views of the
