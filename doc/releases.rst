@@ -1,6 +1,189 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``OUTPUT_ENABLE`` (interface specification, Registers and
+Lookup) as an ECO on the routed release 1.0 layout. The 1.0 RTL, bench,
+constraints, synthesis script and layout scripts are those of release 1.0, and
+``make signoff`` rebuilds the 1.0 layout from them before the ECO stage
+patches it. Both layouts are signed off in the same run, each by its own
+configuration.
+
+.. list-table::
+   :header-rows: 0
+
+   * - release commit
+     - dd132a0 ("Say in the integration notes that the 1.1 abstract carries
+       the block's Metal5 shapes and the hand-off SDC a new reference
+       register")
+   * - changes, as patches to a copy of the 1.0 sources
+     - eco/rtl.patch (RTL), eco/bench.patch (bench and its runs),
+       eco/model.patch (reference model, ``make eco-reference-model``)
+   * - netlist patch
+     - scripts/eco_patch.py on the routed 1.0 netlist and the synthesized
+       patched RTL, with eco/read_data_override.sv and its map for the read
+       data of ``csr``
+   * - ECO stage
+     - flow/eco_output_enable.tcl on build/flow/6_final.odb of the same run,
+       into build/eco/flow/7_eco.*
+   * - sign-off run
+     - run rel-1.1 (run record "Release 1.1: clean rebuild of both layouts"),
+       ``make signoff THREADS=8 SIGNOFF_CORES=14`` and ``make -j 2 handoff``
+       in a fresh clone of dd132a0 under an empty home folder
+   * - verdicts
+     - ``SIGNOFF PASS merestone_xbar: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults`` (release 1.0 layout) and ``SIGNOFF PASS
+       merestone_xbar-eco: 32 passed; not applicable: rebuilt, levels``
+       (release 1.1); the four goals of the locked limits met on each, and
+       the ECO's goals ``cells_added`` (339 of 600) and ``cells_moved`` (0)
+   * - own checks on both databases
+     - release 1.1: product-rule report 0 / 0 / 0 (29,373 padded cells, 93,438
+       Metal5 shapes), reserved-track DRC 0 faults, scan shift with chains of
+       2,063 to 2,064 flops and ``bypass_out`` held, four-state reset, floorplan
+       (52.14%): all pass. Release 1.0: the same checks pass, with rel-1's
+       figures (29,321 cells, 91,981 shapes, chains of 2,062 to 2,063, 52.10%)
+   * - hand-off
+     - ``make -j 2 handoff`` in the same clone: every view of the ECO layout
+       built and read back, in 8 min 29 s
+   * - sign-off command
+     - ``signoff`` version 1.6d
+   * - record commits
+     - 329b895 adds the run record, and the commit after it this record,
+       the README's figures and the layout picture. Both change only runs/,
+       doc/ and the README
+
+Limits
+~~~~~~
+
+Both layouts are signed off against the locked limits in
+signoff/merestone_xbar.limits.toml, each through its own configuration, in
+both modes (``func`` and ``scan``) at the slow, typical and fast corners, with
+the kit's main and extra DRC rules. The ECO's configuration adds the frozen
+table and its own goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Bar
+     - Release 1.1 (ECO), run rel-1.1
+     - Release 1.0 layout, run rel-1.1
+   * - clock ``clk``, func, slow corner, 5% OCV, uncertainty 0.05 / 0.26 ns
+     - 8.573 ns (116.64 MHz), slack 0 or more
+     - setup +0.476 ns; hold +0.078 ns (fast)
+     - setup +1.104 ns; hold +0.078 ns (fast)
+   * - clock ``axi_clk``, func
+     - 17.146 ns (58.32 MHz)
+     - met; between the clocks' registers hold +0.1538 ns (fast), setup
+       +0.6516 ns (slow)
+     - met
+   * - scan mode, every clock
+     - 50 ns
+     - setup +21.99 ns, hold +0.078 ns
+     - setup +21.98 ns, hold +0.078 ns
+   * - port budgets: ``ingress_*`` 3.4, ``egress_*`` 3.9, ``bypass_*`` 4.3, ``s_axi_*`` 7.7 ns
+     - as locked
+     - pass (``sdc``, ``constrained``)
+     - pass (``sdc``, ``constrained``)
+   * - size (``cells``)
+     - 62,000 (read as a ceiling; planned about 55,000)
+     - 57,410 by sign-off's count, in the synthesized patched netlist
+     - 57,202 by sign-off's count
+   * - static IR drop
+     - 3% of the supply
+     - 0.31% (VDD), 0.29% (VSS)
+     - 0.31% (VDD), 0.29% (VSS)
+   * - routing
+     - signals to Metal5, supplies to TopMetal1
+     - pass (``routing``)
+     - pass (``routing``)
+   * - goal ``bench_egress_gbps``
+     - 26.59 at least
+     - 26.595
+     - 26.595
+   * - goal ``bench_copies_lost``
+     - 0
+     - 0
+     - 0
+   * - goal ``bench_latency_cycles``
+     - 44 at most
+     - 39
+     - 39
+   * - goal ``die_area_um2``
+     - 5,383,184 at most
+     - 5,383,183.28
+     - 5,383,183.28
+   * - ECO goal ``cells_added``
+     - 600 at most (twice the plan's estimate of 300)
+     - 339
+     - 
+   * - ECO goal ``cells_moved``
+     - 0
+     - 0
+     - 
+   * - frozen: ports, pins, pin order, outline, placement of the 1.0 cells
+     - unchanged against build/flow/6_final.def of the same run
+     - pass, no exception
+     - 
+   * - coverage, lines and branches
+     - 90% each
+     - 99.76%, 99.42%
+     - 99.76%, 99.42%
+   * - mutants, all and control
+     - 85% of 30, 70% of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - planted faults (``faults``)
+     - the bench fails on each
+     - 3 of 3 caught in ``axi_reset+output_enable``
+     - 
+   * - DRC (main and extra rules), LVS
+     - clean
+     - 0 markers with 862 rules, clean
+     - 0 markers with 862 rules, clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the same views as for release 1.0 from the ECO layout
+(build/eco/flow/7_eco.*, its chain list and build/signoff/eco), and reads each
+one back. The pins, the outline and the bypass pin order are those of release
+1.0. The GDS, abstract, netlist, SPEF and Liberty views are new, and the
+hand-off SDC keeps every budget with another reference register for the port
+budgets (Integration notes, Release 1.1). ``make handoff
+HANDOFF_LAYOUT=release-1.0`` still builds the views of release 1.0.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Everything listed as open for release 1.0 below stays open for release 1.1.
+For release 1.1 in addition:
+
+* The first ``make signoff`` of run rel-1.1 lost the ECO's sign-off process to
+  the kernel's out-of-memory killer when a CI run and the hand-off shared the
+  machine, and was run again in the same clone, where the layouts were up to
+  date (run record "Release 1.1: clean rebuild of both layouts"). The two
+  sign-off runs side by side held up to 45 GB of memory in run rel-1.1, so a machine
+  with less memory than that plus what else runs on it needs swap or
+  ``SIGNOFF_CORES`` lowered.
+* The 1.0 layout of run rel-1.1 is not the same byte for byte as run rel-1's
+  after detailed routing (the README's open items). The ECO starts from the
+  1.0 layout of its own run, so the ECO layout differs from eco-4's in the same
+  1.0 wires.
+* The bench's simulation took 25.8 s in the ECO's sign-off and 31.6 s in
+  release 1.0's in run rel-1.1, within the 40 s that sign-off asks for, but
+  48 s on the machine of the earlier runs, and its conversion takes longer
+  than release 1.0's (Verification notes, Weaknesses of the release 1.1
+  bench). The other
+  weaknesses listed there stay: only the sweep offers cells inside a write's
+  window, with disjoint bitmaps, and the RTL switches every port at one
+  offset.
+* The scan chains of release 1.1 are one flop longer and in a new order, so
+  the chip's test patterns must be generated again (Integration notes,
+  Release 1.1).
+
 Release 1.0
 -----------
 
