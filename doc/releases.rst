@@ -50,8 +50,8 @@ configuration.
    * - sign-off command
      - ``signoff`` version 1.6d
    * - record commits
-     - 329b895 adds the run record, and the commit after it this record,
-       the README's figures and the layout picture. Both change only runs/,
+     - 329b895 adds the run record, and the commits after it this record,
+       the README's figures and the layout picture. They change only runs/,
        doc/ and the README
 
 Limits
