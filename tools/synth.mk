@@ -87,4 +87,21 @@ $(ECO_OVERRIDE_DIR)/%.v: eco/%.sv
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		--dont-use sg13g2_lgcp_1 --dont-use sg13g2_sighold --dont-use sg13g2_slgcp_1 --dont-use sg13g2_dfrbp_2 \
 		--same-polarity -o $@ $< > $(ECO_OVERRIDE_DIR)/$*.log 2>&1 || { tail -n 20 $(ECO_OVERRIDE_DIR)/$*.log; exit 1; }
+
+# the 136.08 MHz grade's copy, synthesized by the same script from inside the grade's source folder, so that
+# the script reads the grade's functional constraints by their usual path
+GRADE_SYNTH_DIR ?= build/grade136/synth
+GRADE_DESIGN ?= build/grade136/src/design.json
+grade_synth_sources = $$($(PYTHON) -c 'import json, os, sys; print(" ".join(os.path.abspath(f) for f in json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
+grade_synth_sdc = $(dir $(GRADE_DESIGN))constraints/merestone_xbar.func.sdc
+
+$(GRADE_SYNTH_DIR)/inputs.sha: $(GRADE_DESIGN) FORCE
+	@mkdir -p $(GRADE_SYNTH_DIR)
+	@$(PYTHON) scripts/stamp.py $@ --text "$$(gatesyn --version)" --text "defines $(SYNTH_DEFINES)" \
+		$(grade_synth_sources) tools/synth.tcl $(grade_synth_sdc) /opt/signoff/sdc.tcl $(SYNTH_LIBS)
+
+$(GRADE_SYNTH_DIR)/merestone_xbar.v: SYNTH = env --chdir=$(dir $(GRADE_DESIGN)) gatesyn $(CURDIR)/tools/synth.tcl
+$(GRADE_SYNTH_DIR)/merestone_xbar.v: SYNTH_SDC = $(grade_synth_sdc)
+$(GRADE_SYNTH_DIR)/merestone_xbar.v: $(GRADE_SYNTH_DIR)/inputs.sha
+	$(call synth_run,$(CURDIR)/$(GRADE_SYNTH_DIR),$(grade_synth_sources))
 endif
