@@ -12,6 +12,8 @@ HANDOFF_STEM ?= $(ECO_FLOW_DIR)/7_eco
 HANDOFF_CHAINS ?= $(ECO_FLOW_DIR)/7_eco.chains
 HANDOFF_PINS ?= $(ECO_FLOW_DIR)/bypass_pins.csv
 HANDOFF_CONFIG ?= $(ECO_CONFIG)
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_DESIGN ?= $(ECO_DESIGN)
 SIGNOFF_DIR ?= build/signoff/eco
 else ifeq ($(HANDOFF_LAYOUT),release-1.0)
 HANDOFF_DIR ?= build/handoff-1.0
@@ -19,6 +21,8 @@ HANDOFF_STEM ?= $(FLOW_DIR)/6_final
 HANDOFF_CHAINS ?= $(FLOW_DIR)/3_place.chains
 HANDOFF_PINS ?= $(FLOW_DIR)/bypass_pins.csv
 HANDOFF_CONFIG ?= signoff/merestone_xbar.toml
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_DESIGN ?= design.json
 SIGNOFF_DIR ?= build/signoff/full
 else
 $(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not release-1.1 or release-1.0)
@@ -106,11 +110,17 @@ $(HANDOFF_DIR)/merestone_xbar.lef: $(HANDOFF_DIR)/abstract.lef scripts/handoff_l
 	$(call handoff_timed,$(HANDOFF_DIR)/antenna.log,$(PYTHON) scripts/handoff_lef.py $< $(HANDOFF_DIR)/port_cells.tsv \
 		$(foreach lef,$(handoff_cell_lefs),--cell-lef $(lef)) --config $(HANDOFF_CONFIG) -o $@,$@)
 
-# constraints standing alone, with every port budget resolved on the routed netlist at all three corners
-$(HANDOFF_DIR)/merestone_xbar.%.sdc: constraints/merestone_xbar.%.sdc /opt/signoff/sdc.tcl flow/handoff_sdc.tcl \
-		$(HANDOFF_DIR)/merestone_xbar.v $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
+# constraints standing alone, with every port budget resolved on the routed netlist at all three corners,
+# written from the layout's own constraints, whose functional clocks must be those of its design description
+$(HANDOFF_DIR)/clocks.txt: $(HANDOFF_DESIGN) scripts/handoff_views.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(handoff_views_script) clocks $< -o $@
+
+$(HANDOFF_DIR)/merestone_xbar.%.sdc: $(HANDOFF_SDC_DIR)/merestone_xbar.%.sdc /opt/signoff/sdc.tcl flow/handoff_sdc.tcl \
+		$(HANDOFF_DIR)/clocks.txt $(HANDOFF_DIR)/merestone_xbar.v \
+		$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
 	$(call handoff_timed,$(HANDOFF_DIR)/constraints_$*.log,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_SDC=$< \
-		$(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl,$@)
+		HANDOFF_CLOCKS=$(HANDOFF_DIR)/clocks.txt $(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl,$@)
 
 # the timing views' constraints, without the driving cell that write_timing_model counts into every arc
 $(HANDOFF_DIR)/merestone_xbar.%.views.sdc: $(HANDOFF_DIR)/merestone_xbar.%.sdc
@@ -153,7 +163,7 @@ $(handoff_readback)/netlist_$(1)_$(2).csv: $(3) $(HANDOFF_DIR)/merestone_xbar.v 
 		READ_LABEL=$(1) READ_MODE=$(2) READ_SDC=$(3) READ_RESULT=$$@ $(OPENROAD) -no_splash -threads 1 -exit scripts/handoff_readback.tcl,$$@)
 endef
 $(foreach mode,$(handoff_modes),$(eval $(call handoff_netlist_read,handoff,$(mode),$(HANDOFF_DIR)/merestone_xbar.$(mode).sdc)))
-$(foreach mode,$(handoff_modes),$(eval $(call handoff_netlist_read,working,$(mode),constraints/merestone_xbar.$(mode).sdc)))
+$(foreach mode,$(handoff_modes),$(eval $(call handoff_netlist_read,working,$(mode),$(HANDOFF_SDC_DIR)/merestone_xbar.$(mode).sdc)))
 
 $(handoff_readback)/wrapper.v: $(HANDOFF_DIR)/merestone_xbar.v scripts/handoff_views.py
 	@mkdir -p $(@D)
@@ -164,7 +174,7 @@ handoff_rows = $(foreach mode,$(handoff_modes),$(handoff_readback)/netlist_hando
 
 $(handoff_readback)/figures.csv: $(handoff_rows) scripts/handoff_views.py
 	$(call handoff_timed,$(handoff_readback)/figures.txt,$(handoff_views_script) figures $(handoff_rows) \
-		--signoff $(SIGNOFF_DIR) -o $@,$@)
+		--working $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) -o $@,$@)
 
 $(handoff_readback)/lef.txt: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/bypass_pin_order.csv scripts/handoff_views.py
 	$(call handoff_timed,$@.log,$(handoff_views_script) check-lef $< --bypass $(HANDOFF_DIR)/bypass_pin_order.csv \
@@ -180,12 +190,12 @@ $(handoff_readback)/gds.txt: $(HANDOFF_DIR)/merestone_xbar.gds $(HANDOFF_DIR)/me
 	@mv $@.log $@
 
 # the hand-off checks must fail on each bad case: a sed script on the abstract, on the table of port cells,
-# or on the functional constraints
+# or on the layout's functional constraints
 handoff_cases = $(sort $(wildcard tests/cases/handoff/*.sed))
 
 .PHONY: check-handoff-cases
 check-handoff-cases: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/merestone_xbar.gds $(HANDOFF_DIR)/merestone_xbar.v \
-		$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
+		$(HANDOFF_DIR)/clocks.txt $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/merestone_xbar_$(corner).spef)
 	@mkdir -p $(HANDOFF_DIR)/cases; missed=0; \
 	for case in $(handoff_cases); do \
 		name=$$(basename $$case .sed); check=$$(sed -n 's/^# check: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -199,8 +209,9 @@ check-handoff-cases: $(HANDOFF_DIR)/merestone_xbar.lef $(HANDOFF_DIR)/merestone_
 		antenna) sed -f $$case $(HANDOFF_DIR)/port_cells.tsv > $$stem.tsv; \
 			$(PYTHON) scripts/handoff_lef.py $(HANDOFF_DIR)/abstract.lef $$stem.tsv $(foreach lef,$(handoff_cell_lefs),--cell-lef $(lef)) \
 			--config $(HANDOFF_CONFIG) -o $$stem.lef > $$stem.out 2>&1;; \
-		sdc) sed -f $$case constraints/merestone_xbar.func.sdc > $$stem.sdc; \
+		sdc) sed -f $$case $(HANDOFF_SDC_DIR)/merestone_xbar.func.sdc > $$stem.sdc; \
 			HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func HANDOFF_SDC=$$stem.sdc HANDOFF_OUT=$$stem \
+			HANDOFF_CLOCKS=$(HANDOFF_DIR)/clocks.txt \
 			$(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $$stem.out 2>&1;; \
 		*) echo "$$name: no check named"; missed=1; continue;; \
 		esac; status=$$?; \

@@ -3,7 +3,7 @@ source $flow_dir/rules.tcl
 
 set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
-set layout [expr {[info exists ::env(HANDOFF_STEM)] ? $::env(HANDOFF_STEM) : "$build_dir/6_final"}]
+set layout $::env(HANDOFF_STEM)
 
 # corner: cell view, sram view
 set handoff_corners {

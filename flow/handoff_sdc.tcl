@@ -134,6 +134,36 @@ if {[catch {constraints eval $text} message] != 0} {
     exit 1
 }
 
+# clocks against the design description
+# the clocks must be the description's, in its order, since sign-off takes the block's period from the first;
+# the description holds the functional periods only, so the scan shift's are not compared
+set stream [open $::env(HANDOFF_CLOCKS)]
+set wanted [split [string trim [read $stream]] \n]
+close $stream
+set created [all_clocks]
+if {[llength $created] != [llength $wanted]} {
+    puts stderr "Error: $working: [llength $created] clocks, not the design description's [llength $wanted]"
+    exit 1
+}
+foreach clock $created line $wanted {
+    lassign $line port period
+    set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+    set stated [get_property $clock period]
+    if {$sources ne $port} {
+        puts stderr "Error: $working: clock [get_name $clock] on $sources, where the design description has $port"
+        exit 1
+    }
+    if {$mode eq "func" && abs($stated - $period) > 0.0005} {
+        puts stderr "Error: $working: $port at [format %g $stated] ns, not the design description's $period ns"
+        exit 1
+    }
+}
+if {$mode eq "func"} {
+    puts "clocks: [join [lmap line $wanted { format "%s %s ns" {*}$line }] {, }], as in the design description"
+} else {
+    puts "clocks: [join [lmap line $wanted { lindex $line 0 }] {, }], in the design description's order"
+}
+
 # clock arrival at the registers, for the record and for timing the block by its Liberty view
 # early and late arrival of a rising clock edge at a pin, in ns
 proc arrival_range {pin clock corner} {

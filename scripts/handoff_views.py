@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Checks that read the hand-off views back: the wrapper and black-box
 constraints for timing the Liberty views, the checks of the LEF abstract and
-of the GDS against it, and the table of timing figures.
+of the GDS against it, and the table of timing figures. Also lists the clocks
+of the layout's design description, which its hand-off SDC must state.
 
 Every check exits 1 on a fault and 2 when it cannot run.
 """
@@ -32,6 +33,27 @@ class CannotRun(Exception):
 
 def natural_key(text):
     return [int(part) if part.isdigit() else part.lower() for part in re.split(r"(\d+)", text)]
+
+
+# clocks of the design description
+
+def write_clocks(args):
+    with open(args.design) as stream:
+        design = json.load(stream)
+    try:
+        clocks = [(clock["port"], float(clock["period_ns"])) for clock in design["clocks"]]
+    except (KeyError, TypeError, ValueError) as problem:
+        raise CannotRun(f"{args.design}: cannot read the clocks ({problem!r})")
+    if not clocks:
+        raise CannotRun(f"{args.design}: no clocks")
+    lines = []
+    for port, period in clocks:
+        if not period > 0:
+            raise CannotRun(f"{args.design}: {port} has a period of {period} ns")
+        lines.append(f"{port} {period:g}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"clocks of {args.design}: {', '.join(lines)} ns")
+    return 0
 
 
 # wrapper
@@ -528,13 +550,16 @@ def figures(args):
     for fault in faults:
         print(f"  {fault}")
     print(f"figures: {'FAIL' if faults else 'PASS'}, the hand-off SDC {'differs from' if faults else 'equals'} "
-          f"the working SDC")
+          f"the working SDC in {args.working}")
     return 1 if faults else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
+    clocks = commands.add_parser("clocks")
+    clocks.add_argument("design", help="design description")
+    clocks.add_argument("-o", "--output", required=True)
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("netlist")
     wrapper.add_argument("--module", default="merestone_xbar")
@@ -557,11 +582,12 @@ def main():
     netlist.add_argument("--chains", required=True)
     table = commands.add_parser("figures")
     table.add_argument("rows", nargs="+")
+    table.add_argument("--working", required=True, help="folder of the working SDC that the rows read")
     table.add_argument("--signoff", required=True, help="sign-off's output folder, for its figures beside these")
     table.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
-    run = {"wrapper": write_wrapper, "blackbox-sdc": blackbox_sdc, "check-lef": check_lef, "check-gds": check_gds,
-           "check-netlist": check_netlist, "figures": figures}[args.command]
+    run = {"clocks": write_clocks, "wrapper": write_wrapper, "blackbox-sdc": blackbox_sdc, "check-lef": check_lef,
+           "check-gds": check_gds, "check-netlist": check_netlist, "figures": figures}[args.command]
     try:
         return run(args)
     except (CannotRun, OSError, ValueError, KeyError) as problem:
