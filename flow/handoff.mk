@@ -1,11 +1,23 @@
 FLOW_DIR ?= build/flow
 HANDOFF_THREADS ?= 4
 
-# the layout handed off: release-1.1, the output-enable ECO, or release-1.0 for comparison, whose views
-# go into a folder of their own; the ECO's folders come from its make include, which must be read first
-HANDOFF_LAYOUT ?= release-1.1
-ifeq ($(HANDOFF_LAYOUT)$(ECO_FLOW_DIR),release-1.1)
+# the layout handed off: release-1.2, the 136.08 MHz speed grade, release-1.1, the output-enable ECO, or
+# release-1.0, each with its views in a folder of its own; the grade's and the ECO's folders come from their
+# make includes, which must be read first
+HANDOFF_LAYOUT ?= release-1.2
+ifeq ($(HANDOFF_LAYOUT)$(GRADE_FLOW_DIR),release-1.2)
+$(error the hand-off of release-1.2 needs GRADE_FLOW_DIR from the speed grade's make include)
+else ifeq ($(HANDOFF_LAYOUT)$(ECO_FLOW_DIR),release-1.1)
 $(error the hand-off of release-1.1 needs ECO_FLOW_DIR from the output-enable make include)
+else ifeq ($(HANDOFF_LAYOUT),release-1.2)
+HANDOFF_DIR ?= build/handoff-1.2
+HANDOFF_STEM ?= $(GRADE_LAYOUT)
+HANDOFF_CHAINS ?= $(GRADE_FLOW_DIR)/3_place.chains
+HANDOFF_PINS ?= $(GRADE_FLOW_DIR)/bypass_pins.csv
+HANDOFF_CONFIG ?= $(GRADE_CONFIG)
+HANDOFF_SDC_DIR ?= grade136/constraints
+HANDOFF_DESIGN ?= $(GRADE_DESIGN)
+SIGNOFF_DIR ?= build/signoff/grade136
 else ifeq ($(HANDOFF_LAYOUT),release-1.1)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_STEM ?= $(ECO_FLOW_DIR)/7_eco
@@ -25,7 +37,7 @@ HANDOFF_SDC_DIR ?= constraints
 HANDOFF_DESIGN ?= design.json
 SIGNOFF_DIR ?= build/signoff/full
 else
-$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not release-1.1 or release-1.0)
+$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not release-1.2, release-1.1 or release-1.0)
 endif
 
 handoff_corners = slow typ fast
