@@ -1,7 +1,7 @@
 diff -Naur a/model/reference/switch_model.py b/model/reference/switch_model.py
 --- a/model/reference/switch_model.py
 +++ b/model/reference/switch_model.py
-@@ -114,7 +114,7 @@
+@@ -131,7 +131,7 @@
  class Switch:
      def __init__(self, depth=2, limits=(32, 32), older_rule=True, later_rule=True,
                   rotate_start=True, youngest_first=False, latest_slot_first=False,
@@ -10,7 +10,7 @@ diff -Naur a/model/reference/switch_model.py b/model/reference/switch_model.py
          self.depth = depth
          self.future_slots = future_slots
          self.limits = tuple(min(limit, CELL_SLOTS) for limit in limits)
-@@ -124,6 +124,18 @@
+@@ -141,6 +141,18 @@
          self.youngest_first = youngest_first
          self.latest_slot_first = latest_slot_first
  
@@ -29,7 +29,7 @@ diff -Naur a/model/reference/switch_model.py b/model/reference/switch_model.py
      def run(self, table, arrivals, drain_slots=400):
          """table[port][vcn] is a 16-bit entry, arrivals are (cycle, port, vcn)."""
          self.ports = [InputPort(n) for n in range(PORTS)]
-@@ -177,6 +189,7 @@
+@@ -194,6 +206,7 @@
      def take(self, table, arrival, port_number, vcn, result):
          result.cells_offered += 1
          valid, cls, bitmap, _ = entry_fields(table[port_number][vcn])
@@ -44,12 +44,12 @@ diff -Naur a/model/reference/test_model.py b/model/reference/test_model.py
  import random
  import sys
  
--from switch_model import PORTS, SLOT_CYCLES, Switch, entry
-+from switch_model import PORTS, SLOT_CYCLES, TAKE_CYCLE, Switch, entry
+-from switch_model import CYCLE_NS, PORTS, SLOT_CYCLES, Switch, entry
++from switch_model import CYCLE_NS, PORTS, SLOT_CYCLES, TAKE_CYCLE, Switch, entry
  from traffic import (VCNS, bernoulli_slots, multicast_table, periodic_slots,
                       permutation_table, to_arrivals, with_vcns)
  
-@@ -57,6 +57,26 @@
+@@ -58,6 +58,26 @@
      assert result.dropped_table == 2 and result.cells_taken == 0
  
  

@@ -1,11 +1,28 @@
+import json
 from dataclasses import dataclass, field
+from pathlib import Path
 
 PORTS = 8
 SLOT_CYCLES = 16
 FUTURE_SLOTS = 4
 CELL_SLOTS = 64
 CELL_BITS = 456
-CYCLE_NS = 8.573
+
+
+# the core clock of the design description two folders up, so that each release's copy of the model
+# reports the throughput at its own clock
+def design_cycle_ns():
+    path = Path(__file__).resolve().parents[2] / "design.json"
+    try:
+        period = float(json.loads(path.read_text())["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise RuntimeError(f"{path}: cannot read the core clock period ({error!r})") from error
+    if not period > 0:
+        raise RuntimeError(f"{path}: core clock period of {period} ns")
+    return period
+
+
+CYCLE_NS = design_cycle_ns()
 
 TAKE_CYCLE = 8
 WINDOW_CYCLE = 9

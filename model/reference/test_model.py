@@ -1,7 +1,7 @@
 import random
 import sys
 
-from switch_model import PORTS, SLOT_CYCLES, Switch, entry
+from switch_model import CYCLE_NS, PORTS, SLOT_CYCLES, Switch, entry
 from traffic import (VCNS, bernoulli_slots, multicast_table, periodic_slots,
                      permutation_table, to_arrivals, with_vcns)
 
@@ -29,6 +29,7 @@ def test_permutation_at_full_rate():
     result = Switch().run(permutation_table(permutation), to_arrivals(cells))
     assert result.clean and result.cells_dropped == 0
     assert result.throughput_gbps >= 26.59
+    print(f"permutation at full rate: {result.throughput_gbps:.3f} Gbit/s on a {CYCLE_NS} ns clock")
 
 
 def test_multicast_workload_every_depth():
