@@ -3,8 +3,8 @@ Integration notes
 
 Merestone-XBAR is delivered as a hard block, ``merestone_xbar``, placed by the
 chip under another block's bus and the chip's own routing. ``make handoff``
-builds the views below into build/handoff/ from the routed database of the
-release 1.1 ECO, and reads each of them back. Figures in this document come from the
+builds the views below from the routed database of one layout, and reads each
+of them back. Figures in this document come from the
 checking-depth-2 layout, run d2 (run record "Hand-off views of the depth-2
 layout"). The signed-off clean rebuilds, run clean-4 (run record "Release
 candidate: clean rebuild at depth 2 with SIGNOFF PASS") and run rel-1 of
@@ -41,10 +41,69 @@ it changes the following:
        the clock arrivals of the ECO layout
 
 ``make signoff`` signs off both layouts, into build/signoff/full/ (release 1.0)
-and build/signoff/eco/ (release 1.1). ``make handoff`` builds the views of the
-ECO layout in build/eco/flow/ into build/handoff/, and ``make handoff
-HANDOFF_LAYOUT=release-1.0`` builds those of release 1.0 into
-build/handoff-1.0/.
+and build/signoff/eco/ (release 1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 at 136.08 MHz, seven times the
+19.44 MHz SDH reference, for payloads that need 3.88 Gbit/s a port. The
+function, registers and bench are those of release 1.1, cycle for cycle. The
+block is synthesized, placed, clocked and routed again at the new period inside
+the release 1.0 floorplan, so it drops into the place of release 1.0 or 1.1.
+For the chip it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - ``clk``
+     - 136.08 MHz (7.349 ns) instead of 116.64 MHz
+   * - ``axi_clk``
+     - 68.04 MHz (14.698 ns), still synchronous at half rate from the same
+       source, with the same 0.30 ns skew allowed between the two clock ports
+   * - scan shift
+     - unchanged, 20 MHz on both clock ports
+   * - SDC
+     - ``create_clock -period 7.349`` for ``clk`` and ``-period 14.698`` for
+       ``axi_clk`` in the functional file. Every port budget keeps its value
+       in ns (ingress 3.4, egress 3.9, bypass 4.3, AXI4-Lite 7.7, resets and
+       scan ports 4.3), as do the uncertainties, derates, driving cell and
+       load. The chip's share of each port path is therefore unchanged, and
+       the block's share is 1.224 ns shorter on ``clk`` and 2.448 ns shorter
+       on ``axi_clk``. The reset budget of 4.3 ns is the chip's figure for its
+       reset wiring, no longer half the core period
+   * - pins, pin shapes, pin order, edges, the bypass pin order
+     - those of release 1.0, taken from its floorplan
+   * - die and core outline, rows, SRAM places
+     - those of release 1.0, taken from its floorplan
+   * - supply grid
+     - built by the release 1.0 grid script on that floorplan
+   * - scan chains
+     - stitched again in the new placement. The chain order is in
+       build/grade136/flow/3_place.chains, so test patterns must be generated
+       again
+   * - views
+     - new GDS, abstract, Liberty, netlist, SPEF, SDC and clock arrival
+       files, and the bypass pin order written again from the grade's
+       floorplan. Placement, clock trees and routing are new, so the
+       abstract's Metal5 shapes, the insertion delays and the register that
+       the port budgets count from all differ from release 1.1
+
+``make handoff`` builds the views of release 1.2 from
+build/grade136/flow/6_final into build/handoff-1.2/. ``make handoff
+HANDOFF_LAYOUT=release-1.1`` builds those of the ECO layout in build/eco/flow/
+into build/handoff/, and ``make handoff HANDOFF_LAYOUT=release-1.0`` those of
+release 1.0 into build/handoff-1.0/. Each layout's hand-off SDC is written from
+that layout's own constraints, and the hand-off stops unless its functional
+clocks are those of the layout's design description, in the same order and at
+the same periods.
+
+Release 1.2 is not signed off, and its views have not been built yet. The
+figures in the sections below are those of release 1.0 (run d2), at 116.64 MHz.
+The grade's figures for timing, insertion delay, scan chains and power will be
+those of its own sign-off and hand-off runs.
 
 Views
 -----
