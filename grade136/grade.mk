@@ -12,11 +12,11 @@ GRADE_FLOW_DIR = $(GRADE_DIR)/flow
 GRADE_CONFIG = signoff/merestone_xbar_136.toml
 GRADE_NETLIST = $(GRADE_SYNTH_DIR)/merestone_xbar.v
 GRADE_SDC = $(GRADE_SOURCES)/constraints/merestone_xbar.func.sdc
-# the layout that sign-off reads, a path without extension
-GRADE_LAYOUT = $(GRADE_FLOW_DIR)/6_final
+# the layout that sign-off reads, a path without extension: the grade's ECO stage on the finished database
+GRADE_LAYOUT = $(GRADE_FLOW_DIR)/6_1_eco
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-layout \
-	grade-ci-flow grade-check-floorplan grade-report grade-pictures
+	grade-ci-flow grade-check-floorplan grade-report grade-pictures grade-timing
 
 grade-sources: $(GRADE_DESIGN)
 grade-synth: $(GRADE_NETLIST)
@@ -47,11 +47,11 @@ grade_environment = FLOW_BUILD=$(CURDIR)/$(GRADE_FLOW_DIR) FLOW_NETLIST=$(CURDIR
 	FLOW_SDC=constraints/merestone_xbar.func.sdc PNR_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(CURDIR)/$(GRADE_PNR_HOOKS) \
 	GRADE_SETTINGS=$(CURDIR)/$(GRADE)/settings.tcl GRADE_FLOORPLAN_DEF=$(CURDIR)/$(GRADE_FLOW_DIR)/floorplan_start.def
 
-# grade_stage SCRIPT STEM: one stage in the router's session, run from the source folder
+# grade_stage SCRIPT STEM [SETTINGS]: one stage in the router's session, run from the source folder
 define grade_stage
 @mkdir -p $(GRADE_FLOW_DIR)
 @start=$$(date +%s); \
-(cd $(GRADE_SOURCES) && $(grade_environment) $(PNR) $(CURDIR)/$(1)) > $(GRADE_FLOW_DIR)/$(2).log 2>&1; status=$$?; \
+(cd $(GRADE_SOURCES) && $(grade_environment) $(3) $(PNR) $(CURDIR)/$(1)) > $(GRADE_FLOW_DIR)/$(2).log 2>&1; status=$$?; \
 echo "$(GRADE) $(notdir $(basename $(1))): exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(GRADE_FLOW_DIR)/$(2).log; \
 if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(GRADE_FLOW_DIR)/$(2).log | tail -n 5; rm -f $(GRADE_FLOW_DIR)/$(2).odb; exit 1; fi
 endef
@@ -104,14 +104,28 @@ $(GRADE_FLOW_DIR)/6_final.sha: $(GRADE_FLOW_DIR)/5_2_eco.odb FORCE
 $(GRADE_FLOW_DIR)/6_final.odb: $(GRADE_FLOW_DIR)/6_final.sha
 	$(call grade_stage,flow/finish.tcl,6_final)
 
-$(GRADE_FLOW_DIR)/6_final.gds: $(GRADE_FLOW_DIR)/6_final.odb flow/merge_gds.py
-	$(PYTHON) flow/merge_gds.py $(GRADE_FLOW_DIR)/6_final.def $@
+$(GRADE_FLOW_DIR)/6_1_eco.sha: $(GRADE_FLOW_DIR)/6_final.odb FORCE
+	$(call flow_stamp,$@,$< $(GRADE_SDC) $(grade_library) $(GRADE)/eco.tcl)
+
+$(GRADE_FLOW_DIR)/6_1_eco.odb: $(GRADE_FLOW_DIR)/6_1_eco.sha
+	$(call grade_stage,$(GRADE)/eco.tcl,6_1_eco)
+
+$(GRADE_LAYOUT).gds: $(GRADE_LAYOUT).odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py $(GRADE_LAYOUT).def $@
+
+# timing of the final database as sign-off reads it, one mode a session
+grade_modes = func scan
+grade-timing: $(foreach mode,$(grade_modes),$(GRADE_LAYOUT).$(mode).json)
+
+$(GRADE_LAYOUT).%.json: $(GRADE_LAYOUT).odb $(GRADE)/timing.tcl $(GRADE_DESIGN)
+	$(call grade_stage,$(GRADE)/timing.tcl,$(notdir $(GRADE_LAYOUT)).$*,GRADE_TIMING_MODE=$* GRADE_TIMING_STAGE=$(notdir $(GRADE_LAYOUT)))
 
 $(GRADE_FLOW_DIR)/2_floorplan.def $(GRADE_FLOW_DIR)/bypass_pins.csv: $(GRADE_FLOW_DIR)/2_floorplan.odb ;
 $(GRADE_FLOW_DIR)/3_place.def $(GRADE_FLOW_DIR)/3_place.v $(GRADE_FLOW_DIR)/3_place.chains: $(GRADE_FLOW_DIR)/3_place.odb ;
 $(GRADE_FLOW_DIR)/4_cts.def: $(GRADE_FLOW_DIR)/4_cts.odb ;
 $(GRADE_FLOW_DIR)/5_route.def $(GRADE_FLOW_DIR)/5_route.drc: $(GRADE_FLOW_DIR)/5_route.odb ;
 $(GRADE_FLOW_DIR)/6_final.def $(GRADE_FLOW_DIR)/6_final.v $(GRADE_FLOW_DIR)/6_final.spef: $(GRADE_FLOW_DIR)/6_final.odb ;
+$(GRADE_LAYOUT).def $(GRADE_LAYOUT).v: $(GRADE_LAYOUT).odb ;
 
 # the floorplan check on the placed grade, against the release 1.0 die
 grade-check-floorplan: $(GRADE_FLOW_DIR)/3_place.def $(GRADE_NETLIST)
@@ -120,10 +134,10 @@ grade-check-floorplan: $(GRADE_FLOW_DIR)/3_place.def $(GRADE_NETLIST)
 grade-report:
 	@$(PYTHON) scripts/flow_report.py $(GRADE_FLOW_DIR)
 
-grade-pictures: $(GRADE_FLOW_DIR)/3_place.png $(GRADE_FLOW_DIR)/6_final.png
+grade-pictures: $(GRADE_FLOW_DIR)/3_place.png $(GRADE_LAYOUT).png
 
 $(GRADE_FLOW_DIR)/3_place.png: $(GRADE_FLOW_DIR)/3_place.def scripts/layout_picture.py
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/layout_picture.py $< $@
 
-$(GRADE_FLOW_DIR)/6_final.png: $(GRADE_FLOW_DIR)/6_final.def scripts/layout_picture.py
+$(GRADE_LAYOUT).png: $(GRADE_LAYOUT).def scripts/layout_picture.py
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/layout_picture.py $< $@ --resolution 4 --no-supply
