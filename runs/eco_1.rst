@@ -93,7 +93,9 @@ gate (``nor2b_1``, 0.42 ns) and ``access_read_data[8]``. The stage therefore
 aims at 0.6 ns of setup and 0.1 ns of hold on paths through the change. Plain
 repair (eco-3) reached that with 79 inverters and buffers on two endpoints;
 sizing and pin swaps alone (eco-4) sized one gate up and added one hold
-buffer, which sign-off read as +0.476 ns.
+buffer, which sign-off read as +0.476 ns. The sized gate is one of the patch's
+new cells; the stage's ``cells_resized`` counts only release 1.0 cells whose
+master changed, which is why it prints 0 below.
 
 .. code-block:: text
 
