@@ -61,7 +61,7 @@ own-checks-grade: $(addprefix $(GRADE_LAYOUT),.gds .odb .def .v) $(GRADE_FLOW_DI
 signoff_failures = build/signoff/failures.txt
 signoff_runs = full:$(CONFIG) grade136:$(GRADE_CONFIG) eco:$(ECO_CONFIG)
 
-signoff: finish eco-layout grade-layout
+signoff: finish eco-layout grade-layout grade-timing
 	@mkdir -p build/signoff; rm -f $(signoff_failures) build/signoff/*.status
 	@cores=$$(( $(SIGNOFF_CORES) / 2 )); [ $$cores -ge 1 ] || cores=1; \
 	( while true; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; sleep 30; done ) > build/signoff/memory.txt & sampler=$$!; \
