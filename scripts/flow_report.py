@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route", "5_2_eco", "6_final"]
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route", "5_2_eco", "6_final", "6_1_eco"]
 COLUMNS = [
     ("stage", None),
     ("WNS slow (ns)", "wns_slow_ns"),
