@@ -92,7 +92,8 @@ For the chip it changes the following:
        the port budgets count from all differ from release 1.1
 
 ``make handoff`` builds the views of release 1.2 from
-build/grade136/flow/6_final into build/handoff-1.2/. ``make handoff
+build/grade136/flow/6_1_eco (the grade's ECO stage on its finished database) into
+build/handoff-1.2/. ``make handoff
 HANDOFF_LAYOUT=release-1.1`` builds those of the ECO layout in build/eco/flow/
 into build/handoff/, and ``make handoff HANDOFF_LAYOUT=release-1.0`` those of
 release 1.0 into build/handoff-1.0/. Each layout's hand-off SDC is written from
