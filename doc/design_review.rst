@@ -438,3 +438,101 @@ measured on the routed release 1.0 layout of run rel-1. The structure of the
        sign-off.
      - The goal on ``cells_added`` is set to 600.
      - The ECO configuration's sign-off run (goals).
+
+Speed grade at 136.08 MHz (release 1.2)
+---------------------------------------
+
+The speed grade runs release 1.1's function on a 7.349 ns core clock in the
+release 1.0 outline, so the plan of the grade was reviewed against the
+requirements, the release 1.0 and 1.1 layouts and the locked scripts that the
+grade reuses. Figures marked rel-1.1 are measured on the layouts of run
+rel-1.1 at 8.573 ns; figures marked grade-1 come from the grade's first build
+(runs/grade_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 28 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - high
+     - The locked floorplan script sizes the die from the netlist's cell area
+       at 52%. The 1.1 netlist is about 2,000 um2 larger than 1.0's (floorplan
+       check 1,464,912 against 1,462,891 um2, rel-1.1), which gives a
+       2843.52 um die of 5,385,001 um2: ``die_area_um2`` fails, every
+       east-edge pin moves 0.96 um and the north and south pins shift, so the
+       frozen outline and pins fail and the drop-in claim is false. Synthesis
+       at 7.349 ns adds area.
+     - The grade's own floorplan stage (grade136/floorplan.tcl) reads die,
+       core, rows, tracks, macro places and pins from the release 1.0
+       floorplan, checks each against it, then builds the grid and reserves
+       the tracks. In grade-1 its rows, tracks, pins and supply grid equal
+       release 1.0's line for line in the DEF, with the grade's netlist at
+       52.07% of the 1.0 core.
+     - The floorplan check on the grade's placed database; the grade's frozen
+       and goals checks.
+   * - G2
+     - high
+     - The SDC times ``clk`` and ``axi_clk`` together, so sign-off's setup
+       check holds the csr read paths at 7.349 ns: ``u_axi.access_address``
+       to ``u_csr.access_read_data`` at +1.194 ns (1.0) and +0.652 ns (1.1
+       ECO) at 8.573 ns, and the core reset into ``access_read_data`` at
+       +0.476 ns (ECO), are 0.03 to 0.75 ns short. The plan named only the
+       cross-clock script.
+     - Both are paths that the grade closes beside the ring path, and its
+       timing stage reports each by name. The plan places csr's access
+       registers and read multiplexer beside ``u_axi`` at the east end of the
+       north band; in grade-1 the timing-driven placer put the
+       ``access_read_data`` registers in the north band from x = 1,920 um to
+       2,793 um, against ``u_axi`` at 2,689 um to 2,816 um, with the path from
+       ``access_address`` at +0.82 ns and from the core reset at +1.51 ns, so
+       no placement region was added.
+     - The grade's sign-off timing (setup/func/slow) and the worst-path
+       report of each mode; the named paths of the grade's timing stage.
+   * - G3
+     - high
+     - The locked synthesis script reads the functional SDC by its usual path
+       and the synthesis make include stamps that file, so a fresh synthesis
+       of the grade is optimized against 8.573 ns.
+     - make builds the grade's source folder (the 1.1 copy with the grade's
+       constraints/ and design description at their usual paths) and runs the
+       locked synthesis script and layout stages from inside it; the grade's
+       synthesis stamp holds the grade's SDC.
+     - The grade's synthesis report (build/grade136/synth/reports/checks.txt)
+       shows required times of 6.866 ns against the 7.349 ns clock; its
+       estimate line names the 7.35 ns clock.
+   * - G4
+     - medium
+     - The hand-off SDC is built and compared from the 1.0 SDC by path, the
+       four-state bench passes ``+period_ns=8.573``, and the reference model
+       fixes its cycle at 8.573 ns: the grade's hand-off would state 8.573 ns
+       and still print "equals the working SDC", and the four-state bench
+       would print 26.595 Gbit/s. The 1.0 SDC comment calls the 4.3 ns reset
+       budget half the period, which is 59% at 7.349 ns.
+     - Each layout's hand-off SDC is written from and compared with its own
+       constraints, and stops unless its clocks are those of the layout's
+       design description; the four-state bench and the reference model take
+       the period from the design description of their copy; the grade's SDC
+       gives 4.3 ns as the chip's figure.
+     - ``make handoff`` for the grade writes ``create_clock -period 7.349``;
+       the four-state bench on the grade prints 31.025 Gbit/s, as does the
+       reference model on the grade's copy (``make grade-reference-model``).
+   * - G5
+     - medium
+     - The locked flow frees ``scan_en`` and times it at 4.3 ns against
+       ``clk`` in every stage; the 1.0 placed worst path was this one
+       (+0.531 ns), which at 7.349 ns is about -0.69 ns. Sign-off never times
+       it (held in func, 50 ns in scan), so placement and repair would chase
+       a path that does not exist, and an RTL change could be argued from it.
+     - The grade's settings (grade136/settings.tcl) bound ``scan_en`` by the
+       scan plan's 50 ns cycle after every reading of the constraints, with
+       its hold check kept; RTL changes are argued only from sign-off's func
+       or scan reports, and none was needed.
+     - The grade's placed timing report does not start at ``scan_en``
+       (grade-1: its worst path starts at ``scan_in[7]``, and ``scan_en``
+       reaches its loads with 31 ns to spare under the bound); sign-off's func
+       report has no such path.

@@ -521,3 +521,119 @@ fixed in place:
 * Only changed nets are routed, with every third Metal5 track left free. Hold
   and setup are repaired with new cells, and fill is put back.
 * The product-rule report runs in the stage before and after routing.
+
+Speed grade at 136.08 MHz (release 1.2)
+---------------------------------------
+
+A payload variant with wider beams needs 3.88 Gbit/s per port. The grade is
+release 1.1's function, cycle for cycle, on a core clock of seven times the
+19.44 MHz SDH reference: ``clk`` at 136.08 MHz (7.349 ns) and ``axi_clk`` at
+68.04 MHz (14.698 ns), synchronous at half the rate, with scan shift at 20 MHz
+in both modes as before. It is a new implementation from synthesis to GDS, and
+a drop-in for the chip: die, core, rows, macro places, pins, pin order and
+edges are those of release 1.0, while placement, clock trees and routing are
+its own. Releases 1.0 and 1.1 stay buildable and signed off as they are.
+
+Sources
+~~~~~~~
+
+The grade's RTL, bench and reference model are release 1.1's patched copy;
+nothing of the grade changes them. The grade's own files are in grade136/: an
+SDC per mode, its design description, its floorplan stage, its timing stage and
+the settings of its layout stages. make builds a source folder for the grade
+under build/grade136/src, the 1.1 copy with the grade's constraints/ and design
+description at their usual paths, and runs the locked synthesis script and
+layout stages from inside it, so that every script that reads
+constraints/merestone_xbar.func.sdc by that path reads the grade's. The period
+of the four-state bench, the reference model's throughput and the hand-off SDC
+come from the layout's own design description and SDC.
+
+The grade's SDCs have the structure, budgets and exceptions of release 1.0's,
+with ``clk`` created first, since sign-off's period is the first clock's. The
+port budgets outside the block are the same in nanoseconds, because the
+neighbours' figures do not change with the clock; the block's share of each
+core port path therefore shrinks by 1.224 ns and of each AXI path by 2.448 ns.
+The reset budget of 4.3 ns is stated as the chip's figure, no longer as half the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Left inside the block (setup)
+   * - ``ingress_*``
+     - input 3.4 ns
+     - 7.349 - 3.4 - 0.26 = 3.69 ns
+   * - ``egress_*``
+     - output 3.9 ns
+     - 3.19 ns
+   * - ``bypass_in``, ``bypass_out``
+     - 4.3 ns each way
+     - 2.79 ns
+   * - ``s_axi_*``
+     - 7.7 ns each way, on ``axi_clk``
+     - 14.698 - 7.7 - 0.26 = 6.74 ns
+   * - ``rst_n``, ``axi_rst_n``, scan ports
+     - 4.3 ns
+     - 2.79 ns
+
+Floorplan
+~~~~~~~~~
+
+The release floorplan stage sizes the die from the netlist's cell area at 52%
+utilization. The 1.1 netlist is already about 2,000 um2 larger than 1.0's, and a
+netlist synthesized for 7.349 ns larger still, so that stage would give a wider
+die, move every pin and break ``die_area_um2``. The grade's floorplan stage
+(grade136/floorplan.tcl) therefore reads die, core, rows, tracks, macro places
+and pins from the release 1.0 floorplan, as scripts/floorplan_start.py writes
+them from its DEF, checks each against it, and then does what the release stage
+does once the outline stands: scan flops, layer rules, the supply grid and the
+reserved Metal5 tracks. Its rows, tracks, pins and supply grid come out equal
+to release 1.0's, line for line in the DEF. The floorplan check reports the
+grade's utilization in the 1.0 core.
+
+Clocks
+~~~~~~
+
+The clock plan is release 1.0's, and the locked clock-tree stage builds it:
+
+* SRAM clock advance, about 0.8 ns. The SRAM inputs need 0.85 to 1.05 ns of
+  hold at the slow corner, longer than a register's clock-to-output, and those
+  holds do not depend on the period, so each SRAM clock pin still comes about
+  0.8 ns ahead of the registers that feed it. The 512x64 read (6.4 to 6.6 ns,
+  plus the 5% derate, 0.26 ns of uncertainty and the capture register's setup)
+  is then about 7.3 ns against 7.349 ns plus the 0.8 ns advance, so the read
+  keeps about 0.6 ns; the SRAM input setup keeps about 4.8 ns.
+* ``axi_clk`` balance. The AXI tree is built alone and comes out early; delay
+  buffers at its root bring the crossing registers of both clocks to the same
+  edge, within 60 ps at the slow corner.
+
+Timing plan
+~~~~~~~~~~~
+
+Figures of the 1.0 and 1.1 layouts at 8.573 ns (run rel-1.1) set the paths
+that the grade has to close at 7.349 ns, all timed by sign-off:
+
+* The ring stop's order-rule precomputation, ``u_store.window`` to
+  ``u_stop.order_blocked``, 21 logic levels, +1.104 ns at 8.573 ns: about
+  0.12 ns short before repair.
+* The csr read data, from ``u_axi.access_address`` and from the core reset into
+  ``u_csr.access_read_data``. The SDC times ``clk`` and ``axi_clk`` together,
+  with 0.56 ns of setup uncertainty between them, so sign-off holds these paths
+  to one core period: 0.03 to 0.75 ns short on the 1.0 and ECO layouts.
+* The SRAM reads, above.
+* ``scan_en``. The release flow frees ``scan_en`` and times it at 4.3 ns
+  against ``clk`` in every stage, which at 7.349 ns makes a path of about
+  -0.69 ns that sign-off never times: ``scan_en`` is held at 0 in the
+  functional mode and at 1 in the scan mode. By the scan plan it changes only
+  between shift and capture, on the tester's 50 ns cycle, so the grade's stages
+  bound it by that cycle (grade136/settings.tcl), and placement and repair are
+  not steered by it. Its hold check stays.
+
+The grade's estimates before routing take the platform's wire values with the
+capacitance scale that sign-off puts on its extraction, 1.12 at the slow corner
+and 0.88 at the fast one. The grade's timing stage (grade136/timing.tcl) extracts
+the final database as sign-off does, reads each mode's SDC as written and reports
+the worst paths of each mode, so that its slack stands beside sign-off's on the
+same paths.
