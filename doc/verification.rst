@@ -1277,3 +1277,37 @@ Weaknesses of the release 1.1 bench
   overlap.
 * The RTL switches every port at the same offset (8 cycles after acceptance),
   so the either-value cases of the specification are seen on one side only.
+
+Release 1.2: the 136.08 MHz grade
+---------------------------------
+
+The grade runs release 1.1's function, so its bench is release 1.1's patched
+bench, unchanged, on release 1.1's patched RTL, taken from the grade's source
+folder (build/grade136/src). What changes is the period: the grade's design
+description gives ``clk`` 7.349 ns and ``axi_clk`` 14.698 ns, sign-off passes
+``+period_ns=7.349`` to every run, and the bench derives its clock phases, its
+input drive time (a period over 8) and the throughput figure from it. Every
+check of the bench is in cycles or in cells: cycle-exact outputs against the
+bench's model, the latency of 7 + d cycles, the share of a contended output,
+the ``OUTPUT_ENABLE`` window of 8 cycles, the AXI handshakes on every other
+core edge. None of them depends on the period, so the twelve runs check at
+7.349 ns what they check at 8.573 ns, with the time axis shortened by 1/7.
+
+The throughput figure is 8 x 456 bits per 16-cycle slot: 31.025 Gbit/s at
+7.349 ns, against 26.595 Gbit/s at 8.573 ns. The four-state bench takes the
+period from the design description of the copy it runs (``make
+grade-bench-four-state``), and the reference model takes it from the design
+description of its own copy (``make grade-reference-model``):
+
+.. code-block:: text
+
+   make bench-four-state BENCH_DESIGN=build/grade136/src/design.json: 12 of 12 BENCH PASS,
+     workload FIGURE egress_gbps 31.025
+   make grade-reference-model: permutation at full rate: 31.025 Gbit/s on a 7.349 ns clock, every test passes
+
+The timing of the grade is sign-off's, at 7.349 ns in the functional mode and
+50 ns in the scan mode; the bench runs with no delays. The grade's own runs of
+sign-off's function checks (bench, gate-level, mutants, coverage) are in its
+release run (doc/releases.rst, Release 1.2). CI runs the grade's lock, design
+and bench checks on every change, and leaves its mutants and coverage to the
+release run, since they are those of release 1.1's RTL and bench.
