@@ -637,3 +637,23 @@ and 0.88 at the fast one. The grade's timing stage (grade136/timing.tcl) extract
 the final database as sign-off does, reads each mode's SDC as written and reports
 the worst paths of each mode, so that its slack stands beside sign-off's on the
 same paths.
+
+Layout stages
+~~~~~~~~~~~~~
+
+The grade runs the locked stages from placement to the finished database
+(flow/place.tcl to flow/finish.tcl) with its own settings, and adds two stages
+of its own after them:
+
+* The ECO stage (grade136/eco.tcl) on the finished database. The route stage
+  repairs antennas and routes the touched nets again, and the router cures an
+  antenna that is left by routing the net again on other layers; on a clock
+  trunk that breaks the product rule that trunks run on Metal4 and Metal5
+  (run grade-1: one trunk, 1,504 um on Metal2 and Metal3). The stage routes
+  each such trunk again on its layers with that cure off, and sizes a clock
+  buffer up where the routed trunk breaks the antenna ratio at its input. It
+  adds, moves and resizes no logic cell, and fails unless every trunk is on
+  its layers and no antenna, wiring fault or router marker is left. Its
+  database is the one that sign-off, the own checks and the hand-off read.
+* The timing stage (grade136/timing.tcl), which reads the ECO stage's database
+  as sign-off does, one mode a session, and reports the paths named above.
