@@ -536,3 +536,10 @@ rel-1.1 at 8.573 ns; figures marked grade-1 come from the grade's first build
        (grade-1: its worst path starts at ``scan_in[7]``, and ``scan_en``
        reaches its loads with 31 ns to spare under the bound); sign-off's func
        report has no such path.
+
+Run rel-1.2 (runs/signoff_rel12.rst) rebuilt the grade from a fresh clone with
+the same final DEF as grade-1, byte for byte, and signed it off: every check
+of the grade's configuration passes, goals and frozen included, and the
+figures of the rows above are those of that run as well. The hand-off of
+that run writes ``create_clock -period 7.349`` and reads back equal to the
+working SDC in grade136/constraints.

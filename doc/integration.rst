@@ -101,10 +101,38 @@ that layout's own constraints, and the hand-off stops unless its functional
 clocks are those of the layout's design description, in the same order and at
 the same periods.
 
-Release 1.2 is not signed off, and its views have not been built yet. The
-figures in the sections below are those of release 1.0 (run d2), at 116.64 MHz.
-The grade's figures for timing, insertion delay, scan chains and power will be
-those of its own sign-off and hand-off runs.
+Release 1.2 is signed off in run rel-1.2 (Releases, Release 1.2), whose
+hand-off built every view of the grade into build/handoff-1.2/ and read each
+one back. The grade's own figures from that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2, run rel-1.2
+   * - hand-off SDC
+     - ``create_clock -period 7.349`` (``clk``) and ``-period 14.698``
+       (``axi_clk``); equal to the working SDC in grade136/constraints at
+       every corner in both modes
+   * - mean clock arrival at the registers (the port budgets' reference)
+     - ``clk`` 1.724 / 1.118 / 0.770 ns and ``axi_clk`` 1.734 / 1.103 /
+       0.771 ns at the slow, typical and fast corners
+   * - slack at the block's side of the ports, func, slow corner
+     - input setup +0.417 ns, output setup +1.201 ns; hold +0.288 ns (inputs)
+       and +0.434 ns (outputs); fast corner input hold +0.088 ns
+   * - between the clocks' registers (runs/cross_clock.tcl)
+     - setup +0.931 ns, hold +0.102 ns at their worst corners
+   * - abstract
+     - 35,177 Metal5 shapes, at least 0.215 um from a reserved track; pins and
+       pin order of release 1.0
+   * - netlist
+     - 296,295 instances (218,037 fill), 16,509 scan flops in 8 chains of
+       2,063 to 2,064, 1 lockup latch, 4,259 clock tree buffers
+   * - power, typical corner, workload
+     - 97.12 mW (83.85 mW for release 1.0)
+
+The figures in the sections below are those of release 1.0 (run d2), at
+116.64 MHz, unless they name the grade.
 
 Views
 -----

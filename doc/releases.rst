@@ -1,6 +1,161 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds a speed grade of the block at 136.08 MHz (plan, Speed grade
+at 136.08 MHz): release 1.1's function on a 7.349 ns core clock, in a new
+layout in release 1.0's outline. Its RTL, bench and reference model are
+release 1.1's patched copy; its constraints, design description, floorplan,
+ECO and timing stages and settings are in grade136/, and its sign-off
+configuration is signoff/merestone_xbar_136.toml. Releases 1.0 and 1.1 are
+rebuilt and signed off in the same run as before.
+
+.. list-table::
+   :header-rows: 0
+
+   * - release commit
+     - c6ba9f9 ("Record the 136.08 MHz grade's sign-off figures in
+       runs/signoff.csv ..."), the first commit with the grade's row of
+       runs/signoff.csv; it changes nothing that make builds from e31f27d,
+       the commit of the run
+   * - sources of the grade
+     - build/grade136/src: release 1.1's patched copy (eco/) with
+       grade136/constraints and grade136/design.json at their usual paths,
+       built by scripts/grade_sources.py; no patch of the grade's own
+   * - layout of the grade
+     - the locked stages from placement to the finished database, run from the
+       source folder with the grade's settings (grade136/settings.tcl, applied
+       by tools/pnr_hooks_136.tcl), the grade's floorplan stage from the 1.0
+       floorplan, and its ECO stage on the finished database, into
+       build/grade136/flow/6_1_eco.*
+   * - sign-off run
+     - run rel-1.2 (run record "Release 1.2: the three layouts"): ``make -j 2
+       signoff THREADS=8 SIGNOFF_CORES=14`` in a fresh clone of e31f27d under
+       an empty home folder, then ``signoff run
+       signoff/merestone_xbar_136.toml --record -j 7`` in the same clone, and
+       ``make -j 2 handoff`` there
+   * - verdicts
+     - ``SIGNOFF PASS merestone_xbar: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults`` (release 1.0), ``SIGNOFF PASS
+       merestone_xbar-eco: 32 passed; not applicable: rebuilt, levels``
+       (release 1.1), and for the grade ``SIGNOFF FAIL merestone_xbar-136
+       (not signed off): 30 passed; failed: record`` in ``make signoff``,
+       where runs/signoff.csv had no row for it, then ``SIGNOFF PASS
+       merestone_xbar-136: 30 passed; not applicable: rebuilt, levels,
+       faults, record`` in its ``--record`` run, which wrote the row
+   * - own checks on the three databases
+     - the grade: product-rule report 0 / 0 / 0 (1,802 trunk nets, 29,381
+       padded cells, 94,260 Metal5 shapes), reserved-track DRC 0 faults, scan
+       shift with chains of 2,063 to 2,064 flops and ``bypass_out`` held,
+       four-state reset, floorplan (52.14% in the 1.0 core): all pass.
+       Releases 1.1 and 1.0: the same checks pass with rel-1.1's figures
+   * - hand-off
+     - ``make -j 2 handoff`` in the same clone: every view of the grade built
+       into build/handoff-1.2 and read back, with ``create_clock -period
+       7.349``, in 7 min 33 s
+   * - sign-off command
+     - ``signoff`` version 1.6d
+   * - record commits
+     - c6ba9f9 adds the grade's row of runs/signoff.csv, and the commits
+       after it the run record, this section, the README's figures and the
+       integration notes' figures. They change only runs/, doc/ and the
+       README
+
+Limits
+~~~~~~
+
+The grade is signed off against the locked limits in
+signoff/merestone_xbar.limits.toml through its own configuration, in both
+modes at the slow, typical and fast corners, with the kit's main and extra DRC
+rules, and with its own goals and frozen table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Bar
+     - Release 1.2 (grade), run rel-1.2
+   * - clock ``clk``, func, slow corner, 5% OCV, uncertainty 0.05 / 0.26 ns
+     - locked 8.573 ns at most; the grade's goal ``period_ns`` 7.349 at most
+     - 7.349 ns: setup +0.417 ns (``axi_rst_n`` to
+       ``u_reset_csr_axi.stage``); hold +0.074 ns (fast)
+   * - clock ``axi_clk``, func
+     - 14.698 ns (68.04 MHz), timed with ``clk``
+     - met; between the clocks' registers setup +0.931 ns (slow), hold
+       +0.102 ns (fast), runs/cross_clock.tcl on the hand-off views
+   * - scan mode, every clock
+     - 50 ns
+     - setup +22.02 ns, hold +0.074 ns
+   * - port budgets: ``ingress_*`` 3.4, ``egress_*`` 3.9, ``bypass_*`` 4.3,
+       ``s_axi_*`` 7.7, resets and scan ports 4.3 ns
+     - as locked
+     - pass (``sdc``, ``constrained``)
+   * - size (``cells``)
+     - 62,000 (read as a ceiling)
+     - 57,385 by sign-off's count (55,462 logic cells, 16,767 registers)
+   * - static IR drop
+     - 3% of the supply
+     - 0.30% (VDD), 0.33% (VSS), at 97.1 mW (typical corner, workload)
+   * - routing
+     - signals to Metal5, supplies to TopMetal1
+     - pass (``routing``)
+   * - goals ``bench_egress_gbps``
+     - 26.59 at least (locked), 31.02 at least (grade)
+     - 31.025
+   * - goal ``bench_copies_lost``
+     - 0
+     - 0
+   * - goal ``bench_latency_cycles``
+     - 44 at most
+     - 39
+   * - goal ``die_area_um2``
+     - 5,383,184 at most
+     - 5,383,183.28
+   * - frozen against the 1.0 layout of the same run: ports, pins, pin order,
+       outline
+     - 0 changes, exceptions only for what the check prints
+     - 0 changes in each, no exception
+   * - mutants, coverage
+     - 85% and 70%; 90% of lines and branches
+     - 29 of 30 and 17 of 20; 99.76% and 99.42%, release 1.1's survivors
+   * - DRC (main and extra rules), LVS
+     - clean
+     - 0 markers with 862 rules, clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of the grade from
+build/grade136/flow/6_1_eco.*, its chain list and the grade's sign-off folder,
+into build/handoff-1.2/, and reads each one back (Integration notes, Release
+1.2). The pins, pin order, outline and bypass pin order are release 1.0's; the
+GDS, abstract, netlist, SPEF, Liberty views, clock arrivals and SDC are new,
+and the SDC states ``create_clock -period 7.349``. ``make handoff
+HANDOFF_LAYOUT=release-1.1`` and ``HANDOFF_LAYOUT=release-1.0`` still build
+the views of the earlier releases.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Everything listed as open for releases 1.1 and 1.0 below stays open. For the
+grade in addition:
+
+* The release is signed off by one ``make signoff`` of e31f27d and the grade's
+  ``--record`` run after it, not by one clean ``make signoff`` of the release
+  commit: the record check needs the grade's row in runs/signoff.csv, which
+  only a run could write. That clean run is still to be made.
+* Two sign-off runs side by side at 7 cores each used up to 47.36 GB of the
+  machine's 48.3 GB, and 0.4 GB of swap was in use at one point, so ``make
+  signoff THREADS=8 SIGNOFF_CORES=14`` does not fit 48 GB without swap with
+  room to spare (run record "Release 1.2: the three layouts").
+* The grade's ECO stage mends the one clock trunk that the route stage's
+  antenna cure took off its layers by sizing a clock buffer up; a trunk whose
+  antenna falls on another kind of cell would stop the stage.
+* The chip's test patterns must be generated for the grade's chains, whose
+  order is new.
+
 Release 1.1
 -----------
 

@@ -24,3 +24,5 @@ eco-4,ECO stage with repair by sizing; partial sign-off (pass),2,,339 added to t
 rel-1.1,make signoff and make handoff from a clean checkout of the release commit dd132a0: the ECO layout (SIGNOFF PASS with all goals; own checks and hand-off pass),2,55198,339 added to the 1.0 layout; 57410 in the synthesized patched netlist by sign-off's count,0.476,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.93% after the ECO,signoff_rel11.rst
 rel-1.1 (1.0),the same run: the release 1.0 layout rebuilt from synthesis (SIGNOFF PASS with the four goals; own checks pass),2,55088,57202,1.104,0,0.078,0,0 (main and extra rules),die 5.3832 mm2; utilisation 55.86% after routing,signoff_rel11.rst
 grade-1,the 136.08 MHz grade from synthesis to its ECO stage; partial sign-off (pass) and own checks (pass),2,55472,57395,0.417,0,0.074,0,0 router markers,die 5.3832 mm2 (release 1.0 outline); utilisation 55.74%,grade_1.rst
+rel-1.2,make signoff and make handoff from a clean checkout of e31f27d: the 136.08 MHz grade (SIGNOFF PASS in its --record run after one record failure; own checks and hand-off pass),2,55462,57385 in the grade's synthesized netlist by sign-off's count,0.417,0,0.074,0,0 (main and extra rules),die 5.3832 mm2 (release 1.0 outline); utilisation 55.74%,signoff_rel12.rst
+rel-1.2 (1.1 and 1.0),the same run: the ECO layout and the release 1.0 layout rebuilt equal to rel-1.1 in their final DEFs (SIGNOFF PASS for both; own checks pass),2,,,0.476 (1.1) and 1.104 (1.0),0,0.078,0,0 (main and extra rules),die 5.3832 mm2,signoff_rel12.rst
