@@ -1301,13 +1301,17 @@ description of its own copy (``make grade-reference-model``):
 
 .. code-block:: text
 
-   make bench-four-state BENCH_DESIGN=build/grade136/src/design.json: 12 of 12 BENCH PASS,
-     workload FIGURE egress_gbps 31.025
-   make grade-reference-model: permutation at full rate: 31.025 Gbit/s on a 7.349 ns clock, every test passes
+   make grade-bench-four-state (on aa67033, 39 s): bench-four-state: build/grade136/src/design.json, clock period 7.349 ns
+     12 of 12 runs exit 0, BENCH PASS; workload FIGURE egress_gbps 31.025
+   make grade-reference-model (on 14b11a3 and later): permutation at full rate: 31.025 Gbit/s on a 7.349 ns clock,
+     every test passes
 
 The timing of the grade is sign-off's, at 7.349 ns in the functional mode and
 50 ns in the scan mode; the bench runs with no delays. The grade's own runs of
 sign-off's function checks (bench, gate-level, mutants, coverage) are in its
-release run (doc/releases.rst, Release 1.2). CI runs the grade's lock, design
-and bench checks on every change, and leaves its mutants and coverage to the
-release run, since they are those of release 1.1's RTL and bench.
+release run (doc/releases.rst, Release 1.2): in run rel-1.2 the grade's bench
+passed its 12 runs at 7.349 ns in 26.2 s of simulation, its gate-level runs
+24 of 24, its mutants 29 of 30 and 17 of 20 with release 1.1's survivors, and
+its coverage 99.76% of lines and 99.42% of branches. CI runs the grade's lock,
+design and bench checks on every change, and leaves its mutants and coverage
+to the release run, since they are those of release 1.1's RTL and bench.
