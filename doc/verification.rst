@@ -1303,7 +1303,7 @@ description of its own copy (``make grade-reference-model``):
 
    make grade-bench-four-state (on aa67033, 39 s): bench-four-state: build/grade136/src/design.json, clock period 7.349 ns
      12 of 12 runs exit 0, BENCH PASS; workload FIGURE egress_gbps 31.025
-   make grade-reference-model (on 14b11a3 and later): permutation at full rate: 31.025 Gbit/s on a 7.349 ns clock,
+   make grade-reference-model (on b1c9192): permutation at full rate: 31.025 Gbit/s on a 7.349 ns clock,
      every test passes
 
 The timing of the grade is sign-off's, at 7.349 ns in the functional mode and
