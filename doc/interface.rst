@@ -13,16 +13,20 @@ Clocks and cycles
 ``clk`` is the core clock (8.573 ns). ``axi_clk`` runs at half that rate from the
 same source, with rising edges aligned. Every port except the AXI4-Lite port and
 ``axi_rst_n`` is sampled and driven on the rising edge of ``clk``. A cycle is a
-``clk`` cycle unless the text says otherwise.
+``clk`` cycle unless the text says otherwise. Cycles between events at the
+ports are counted from the ``clk`` edge at which a port samples an input word to
+the edge at which an output word is seen.
 
 The rising edge of ``axi_clk`` at its port may come at most 0.30 ns before or
 after the rising edge of ``clk`` at its port. The block's timing constraints add
 these 0.30 ns to the setup and hold uncertainty of every path between the two
 clocks, so the chip must keep the skew between the two ports within this bound.
 
-A slot is 16 cycles. Slot boundaries are fixed by the core after its reset and
-are the same for every port. Outside the block they can be seen at the egress
-ports: an egress cell always starts 7 cycles after a slot boundary.
+A slot is 16 cycles, and slot boundaries are the same for every port. After a
+core reset the slot boundaries fall 2 cycles after the first ``clk`` edge that
+samples ``rst_n`` at 1, and every 16 cycles from there, so egress cells start 9
+cycles after that edge or a multiple of 16 cycles later. An egress cell always
+starts 7 cycles after a slot boundary.
 
 Ports
 -----
@@ -186,8 +190,8 @@ the cells of the other ports keep their own table entries. The following cases
 end a cell early:
 
 * ``ingress_valid[n]`` is 0 before the 15th word: the cell is truncated.
-* A start comes before the 15th word: the cell is truncated, and the new start
-  is rejected.
+* A start comes with any of words 1 to 14: the cell is truncated, and the new
+  start is rejected.
 
 A rejected start and all the words that follow it up to the next accepted start
 are discarded. A rejected start adds 1 to ``DROP_TRUNCATED``. A truncated cell
@@ -212,11 +216,11 @@ every accepted start:
      - go to PRESYNC, correct count = 0
      - stay in HUNT
    * - PRESYNC
-     - correct count + 1; go to SYNC when the count reaches ``DELTA``
+     - correct count + 1; go to SYNC when the count reaches or passes ``DELTA``
      - go to HUNT
    * - SYNC (entered with error count = 0)
      - error count = 0
-     - error count + 1; go to HUNT when the count reaches ``ALPHA``
+     - error count + 1; go to HUNT when the count reaches or passes ``ALPHA``
 
 A cell is passed on only if its port was in SYNC before its own header check.
 The state after a core reset is HUNT, so the first ``DELTA`` + 1 cells with a
@@ -293,9 +297,12 @@ Queue
 ~~~~~
 
 Each input has 64 cell slots. A class holds at most its limit from
-``QUEUE_LIMIT`` (a limit above 64 acts as 64). A cell occupies its slot from the
-time it is taken until its last copy has been read. Changing a limit affects
-only later arrivals.
+``QUEUE_LIMIT`` (a limit above 64 acts as 64). A cell occupies its slot from its
+take, 8 cycles after its first word, until the first word of its last copy
+leaves. A cell whose first word arrives after that finds the slot free, and the
+slot of a truncated cell is free for the next cell of its port. Changing a limit
+affects only later arrivals, in the window given under Registers, Meeting
+cases.
 
 Switching
 ---------
@@ -313,12 +320,25 @@ Guarantees:
 * Cells of one input and one class leave each output in their arrival order.
   A connection (input and VCN) therefore stays in order, unless its table entry
   changes class while cells of it are queued.
-* With no contention the first header word of a cell leaves 7 + d cycles after
-  its first header word arrived, where d (17 to 32) is the distance to the first
-  slot boundary that lies 17 or more cycles after the arrival. The latency is
-  therefore 24 to 39 cycles.
+* With no contention, that is, when from its arrival to its first slot no other
+  cell of its input has a copy still to send and no cell of another input has a
+  copy still to send to one of its outputs, the first header word of a cell
+  leaves 7 + d cycles after its first header word arrived, where d (17 to 32) is
+  the distance to the first slot boundary that lies 17 or more cycles after the
+  arrival. The latency is therefore 24 to 39 cycles.
 * A fixed unicast permutation at one cell per input per slot is carried at full
   rate, 8 x 456 bits per 137.17 ns (26.59 Gbit/s).
+* Multicast traffic of one cell per input every four slots (0.75 copies per
+  output per slot) is delivered with no drop at the reset queue limits, when it
+  is drawn as follows. It runs for 400 periods of 16 cycles, and the first word
+  of input n comes 2n cycles into a period. In the first 200 periods every input
+  sends in periods 0, 4, 8 and so on, and in the next 200 input n sends in the
+  periods whose number is n modulo 4. Each cell takes a VCN drawn uniformly from
+  the 64. In the table of each input, 13, 13, 12, 13 and 13 of the 64 entries
+  have fan-outs of 1, 2, 3, 4 and 5 (a mean of exactly three), the outputs of an
+  entry are drawn at random so that every output is in 24 entries, and the
+  entries of VCNs 3, 7, 11 and so on up to 63 are of class 1, the others of
+  class 0.
 
 When several inputs want one output in one slot, the order in which they get it
 is free. Class 0 is claimed before class 1 within an input. The ring's starting
@@ -328,9 +348,9 @@ that does not want the output, the next input in ring order that wants it comes
 first. With inputs 0 to 3 contending for one output, input 0 thus comes first
 in five slots of eight.
 
-The rotation bounds the wait of a contending input. While an input has cells
-waiting for an output, all of one class and none of them wanting another
-output, the output carries a cell of that input in at least one of every eight
+The rotation bounds the wait of a contending input. While every cell that an
+input has waiting is of one class and wants only that output, the output
+carries a cell of that input in at least one of every eight
 consecutive slots, once eight slots have passed since the oldest of those
 cells arrived complete.
 
@@ -456,6 +476,9 @@ Responses (where several rows apply, the first one decides):
    * - Access
      - Response
      - Effect
+   * - transfer accepted before a core reset and not yet answered
+     - SLVERR
+     - may or may not take effect, read data 0
    * - any listed address, aligned, ``WSTRB`` = 0xF
      - OKAY
      - as listed
@@ -471,9 +494,6 @@ Responses (where several rows apply, the first one decides):
    * - address not listed
      - DECERR
      - none, read data 0
-   * - transfer accepted before a core reset and not yet answered
-     - SLVERR
-     - may or may not take effect, read data 0
 
 Handshake
 ~~~~~~~~~
@@ -502,6 +522,15 @@ Meeting cases
   the new value, and one whose first word arrived 8 or more cycles before the
   write was accepted with the old value. For cells in between, either value may
   be used, but one value for the whole bitmap of a cell.
+* Write of ``QUEUE_LIMIT`` or ``DELINEATION`` and a cell: as a table write. A
+  cell whose first word arrived after the write response was given is judged
+  with the new value, one whose first word arrived 8 or more cycles before the
+  write was accepted with the old value, and cells in between with either.
+* Counter events: the event of an ingress counter is the cycle in which its
+  cell ends at the port, that is, its 15th word, the missing word or early start
+  that truncates it, or the rejected start. The event of ``CELLS_OUT`` is the
+  cycle in which the first word of the cell leaves. Every event before the
+  handshake of a read or a clear is in the value read or cleared.
 * Counter clear and increment: events in the cycles between the write handshake
   and the write response may or may not be counted. Every event after the
   response is counted. A clear sets only the addressed counter to 0. An event
@@ -510,7 +539,8 @@ Meeting cases
 * Read of a counter that is counting: the value before or after the event may be
   returned.
 * Table access during the table sweep: the access is held until the sweep has
-  ended, and then performed. The order in which the sweep clears the entries
+  ended, and then performed and answered within 12 ``axi_clk`` cycles of the
+  end of the sweep. The order in which the sweep clears the entries
   is free.
 * Two inputs claiming one output in one slot: only one gets it, as described
   under Switching.

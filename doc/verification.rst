@@ -558,16 +558,17 @@ output in every eight slots, which the specification allows.
 Blocked oldest cell
 -------------------
 
-The specification gives the latency 7 + d for a cell with no contention, and
-states that the scheduler considers the oldest two cells of each class of each
-input. It does not say whether a cell counts as free of contention when its
-own output is free while an older cell of its input and class waits for a
-busy output. The bench reads the two statements together. A cell whose
-outputs no other cell wants, and which is among the two oldest of its class,
-must leave at exactly 7 + d unless its input sends another cell in that slot.
-The input may have only one cell in a slot, so the blocked cell may take the
-slot when it gets its output, and the later cell then leaves after it. No
-other delay is allowed.
+The specification gives the latency 7 + d only with no contention, and an
+older cell of the same input that still has a copy to send counts as
+contention. The bench asks more of the design than that, from the statement
+that the scheduler considers the oldest two cells of each class of each input.
+A cell whose outputs no other cell wants, and which is among the two oldest of
+its class, must leave at exactly 7 + d unless its input sends another cell in
+that slot, also while an older cell of its input and class waits for a busy
+output. The input may have only one cell in a slot, so the blocked cell may
+take the slot when it gets its output, and the later cell then leaves after
+it. No other delay is allowed. This is a check of the scheduler, not of a
+guarantee, and a design that meets the specification could fail it.
 
 In the last eight rounds of ``contention`` the blocked cell waits behind two
 inputs that send one cell per slot for its output for ten slots, and the later
@@ -819,8 +820,9 @@ The survivors that stay, by reason:
        Weaknesses). No test.
    * - ``slot_timer``: ``slot_phase`` leaves reset at 1
      - 3
-     - The slot grid moves by one cycle. The specification fixes the grid only
-       after reset, and the bench learns it from the egress ports.
+     - Visible: the slot grid after a core reset comes one cycle early against
+       the grid that the specification fixes (Clocks and cycles). The bench
+       learns the grid from the egress ports after each reset. No test.
    * - ``csr``: bit 27 of the held read data cleared while a table read waits
        for its data
      - 3
@@ -1022,10 +1024,9 @@ Weaknesses
 * The mutants bar is met narrowly. Most survivors cannot be seen at the ports
   (see Survivors of the depth-2 mutants check): the crossbar's OR of one-hot
   sources, the upper bits of ``CELLS_OUT`` (over 8,192 counts), clock-gate
-  enables that lose their reset, the slot phase after reset (not fixed by the
-  specification), and at depth 4 the rotation of the start stop and the first
-  clause of the order rule, which never binds with the oldest-first search
-  (see the plan).
+  enables that lose their reset, and at depth 4 the rotation of the start stop
+  and the first clause of the order rule, which never binds with the
+  oldest-first search (see the plan).
 * Two survivors of seed 2 can be seen at the ports and have no test. The
   ``young_hold`` mutants of inputs 7 and 5 keep a cell from the nearest slot,
   although that is already its first allowed slot, when it moves up from its
@@ -1092,6 +1093,24 @@ Weaknesses
   event of its port in about one cycle of sixteen. ``counter_clear`` makes 336
   clears, and on the earlier ``csr.sv`` it found 3 to 11 lost counts per
   seed.
+* Some rules of the interface specification are checked more loosely than
+  they are written, or never offered, and no test was added for them.
+
+  * The slot grid after a core reset (Clocks and cycles) is learned from the
+    egress ports, not checked against the reset, so the seed 3 survivor in
+    ``slot_timer`` passes.
+  * A counter read or clear may leave out an event of the 4 cycles before its
+    handshake, where the specification puts every event before the handshake
+    in the value (Registers, Meeting cases).
+  * Cells are offered only after a ``DELINEATION`` write has been answered,
+    so its window of old and new values is not tried. ``ALPHA`` and ``DELTA``
+    are never written below a count already held, although the bench's
+    delineation model already treats a count above the limit as reaching it.
+  * The bench frees a cell slot when the last word of the last copy has left,
+    not the first, and a cell that meets a full queue or class, or the smaller
+    of an old and a new ``QUEUE_LIMIT``, may be taken or dropped. It is judged
+    by whether it leaves, so the cycle in which a slot is free again and the
+    window of a ``QUEUE_LIMIT`` write are not checked exactly.
 * Sign-off takes at most twelve runs, and the list is full, so a further test
   must follow an existing run in its simulation. The runs take 2,442 us of
   simulated time, and between 35 s and 55 s in all depending on the load of
